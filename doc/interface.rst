@@ -317,7 +317,8 @@ as 0 and ignore writes.
 
 Every register resets to 0 except SETUP.links (1) and ID. Writing 1 to a W1C
 bit clears it. Writing 1 to STATUS.lost also clears LOSS. A register marked
-locked takes writes only while STATUS.busy is 0.
+locked takes writes only while STATUS.busy and CONTROL.run are both 0, so it
+cannot change between the write of run and the start of the sweep.
 
 Access rules
 ~~~~~~~~~~~~
@@ -334,7 +335,7 @@ Access rules
   been accepted. Reads and writes are independent of each other.
 - A read and a write handshaken in the same cycle are both served. If they
   name the same register, the read returns the value from before the write.
-- Setting run while the block is still busy from an earlier sweep starts the
+- Setting run while the block is still draining an earlier sweep starts the
   new sweep at the first dwell boundary after busy has fallen.
 
 Records on the result port

@@ -1,0 +1,358 @@
+Limpet-CSP verification
+=======================
+
+Reference model and cases
+-------------------------
+
+The reference model (``model/limpet_model.py``) turns the ADC lines of a run
+and the register writes before it into the link and cell records that the
+block must send. It follows the arithmetic of the Limpet-CSP design
+specification and the record layout of Limpet-CSP interface bit for bit:
+
+- the averager sums periods 1 to 16 and 18 to 33 of each dwell, a cycle with
+  adc_valid low adds 0, and such a cycle in a summed period marks the link
+  damaged
+- the correlator works in passes of LAGS lags against the Golay pair, and the
+  result is the same for LAGS = 16 and 32
+- the cyclic FIR rounds by SETUP.shift and saturates to 16 bits
+- the corner-turn gives each output to the lowest-numbered matching cell and
+  zero-fills every cell that got no value in a snapshot, which flags its record
+  unfilled
+- the DFT uses the fixed twiddles, and a run that ends before snapshot 15 of a
+  frame leaves no cell record for that frame
+
+The model has no notion of time. Link records and cell records are produced
+as two streams, each in the order the block sends it, and the testbench
+compares them separately. Loss at the result FIFO depends on the host, so the
+model gives it as a function (``deliver``) that takes a record and the index
+of the first data word that found fewer than two free entries, and returns
+the words that arrive and the counts added to LOSS. The self-checks of the
+model are run with ``pytest model``.
+
+Stimulus
+~~~~~~~~
+
+The transmitter sends Golay A in periods 0 to 16 and B in periods 17 to 33 of
+every dwell, chips of +1 and -1, without a break between dwells. Every link has
+a static channel of three complex taps chosen from its sw_sel value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - delay (chips)
+     - gain (ADC steps)
+     - rotation per sweep
+   * - main
+     - 0 to 6
+     - 3.0
+     - none
+   * - echo
+     - 12 to 60
+     - 1.4
+     - +3 bins
+   * - far
+     - 100 to 250
+     - 0.9
+     - -2 bins (bin 14)
+
+The delays are cyclic within a period, and the prefix periods see the tail of
+the previous sequence as a real channel would. Gains are held in steps of
+1/256, each tap has its own starting phase, and the rotations count sweeps
+from the start of the case, so a later run does not repeat the snapshots of an
+earlier one. Noise is the sum of four uniform bytes per I and Q sample (about
+0.6 steps rms) from a seeded generator. The sum is rounded half up to whole
+steps and saturated to -8..7, which happens in fewer than 0.03% of the samples.
+The main tap sits near lag 0, so its FIR output wraps past lag 255.
+
+Cases
+~~~~~
+
+Every case runs at the planned LAGS of 16. A dwell is 1,088 lines of
+``adc.hex``, and a run stops during its last dwell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - case
+     - runs (dwells, links, shift)
+     - exercises
+   * - workload
+     - 16, 16, 15 then 16, 1, 15
+     - one sweep of a full table, then 16 sweeps of one link that complete a
+       frame and send 32 cell records
+   * - short
+     - 4, 2, 15
+     - two sweeps, used by the stall, AXI, restart, reconfiguration and reset
+       tests
+   * - cells
+     - 16, 1, 11
+     - three duplicate and three unreachable cells, zero entries and unfilled
+       flags, saturation at the FIR output and in two DFT bins
+   * - damaged
+     - 4, 2, 14
+     - adc_valid low in summed periods of dwells 0, 2 and 3, and only in prefix
+       periods of dwell 1, which must not be flagged
+   * - partial
+     - 10, 1, 15 then 16, 1, 15
+     - a run stopped after 10 sweeps sends no cell record, and the next run
+       fills its frame from snapshot 0
+
+Every file is written by ``python3 model/cases.py`` into ``tests/cases/NAME/``
+and must not be edited by hand. The generator is seeded, so it writes the same
+bytes on every run, and ``pytest model`` fails if the files differ from a fresh
+generation or from the model. ``--lags 32`` changes only the LAGS lines of
+``params.txt``. The files carry no header line because the testbench reads
+them with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - file
+     - contents, one item a line in hex
+   * - adc.hex
+     - one clk_core cycle of the case's dwells in order, 17 digits, bit 64
+       adc_valid and bits 63:0 adc_data, line 0 being cycle 0 of the first
+       dwell of run 0
+   * - setup_R.hex
+     - register writes applied before run R is set, 11 digits, address [43:32]
+       and data [31:0]
+   * - links.hex
+     - the expected link records of every run in order, 9 digits, bit 32
+       res_last and bits 31:0 res_data
+   * - cells.hex
+     - the expected cell records in the same format, empty when the case has
+       none
+   * - params.txt
+     - runs with their dwells, links, sweeps and shift, LAGS and the data
+       word interval, record and word counts, SWEEPS and the STATUS flags
+       (damaged, unfilled) expected after the last run, and what the case
+       exercises
+
+Testbench
+---------
+
+The self-checking testbench (``tb/limpet_tb.sv``, top ``limpet_tb``) holds
+the block once as ``dut`` with its default LAGS and drives it only through its
+ports. It is written from Limpet-CSP interface and never looks inside the
+design. Every run is chosen by ``+test=NAME``, loads its cases from
+``tests/cases``, resets all three domains together and ends with
+``BENCH PASS`` or ``BENCH FAIL`` and the first mismatch. A watchdog of 90
+dwells ends a run that hangs.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - clock
+     - period
+     - how it is made
+   * - clk_core
+     - 13.333 ns
+     - from ``+period_ns``
+   * - clk_cfg
+     - 26.667 ns
+     - toggled on every rising edge of clk_core, so its rising edges coincide
+       with every second one
+   * - clk_host
+     - 20.000 ns
+     - free running, first edge at 3.71 ns so that it stays clear of clk_core
+   * - scan_clk
+     - 40.000 ns
+     - free running, with scan_mode and scan_en held at 0
+
+Inputs change half a period away from the edge that samples them. The bench
+counts clk_core edges from edge E, the first at which rst_core_n is high, and
+drives line i of a run's ``adc.hex`` into cycle i of the first dwell of its
+sweep, that is before edge E + 2 + 1088k + c for cycle c of dwell k. Outside a
+sweep adc_valid is 1 and the data 0. Run is set at cycle 300 of a dwell, so the
+sweep is due at the next boundary, and it is cleared at cycle 500 of the last
+planned dwell. At every dwell boundary sw_sel must hold the select of the link
+in that dwell, and it must not move outside a sweep. A run may use only the
+first dwells of a model run, and then only the link records of those dwells
+are expected.
+
+Configuration accesses go through one AXI4-Lite master per channel, so a read
+and a write can be handshaken in one cycle. Every write response is compared
+with the one the access rules give, and a shadow of the configuration
+registers is read back after every group of refused writes.
+
+Checking the result port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word the host takes is placed in a record. The kind in the header picks
+the link or the cell stream of the case, and the two streams are compared
+separately in order. Outside the runs that expect loss every record must equal
+the model's word for word. Where loss is expected the bench checks the framing
+instead:
+
+- the header equals the header of the model's next record of that kind, or of
+  a later one, in which case the records between count as dropped whole
+- the data words equal the model's leading data words, and never exceed the
+  record's length
+- the trailer has the kind of the header, the count of the data words received,
+  the damaged and unfilled flags of the model, and the lost flag when words
+  are missing
+- res_last appears on trailers only, and a word outside a record must be a
+  header
+
+The host also checks that res_valid is 0 while rst_host_n is low and that an
+offered word stays unchanged until it is taken.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 56 16
+
+   * - run
+     - case (dwells used)
+     - checks
+     - review finding
+   * - workload
+     - workload (16, 16)
+     - a 16-link sweep and a frame of 16 one-link sweeps, with every link and
+       cell record equal, no loss and SWEEPS of 16. It prints
+       ``FIGURE link_cycles`` (cycles between the trailers of the first and
+       last link record of the 16-link sweep, over 15) and
+       ``FIGURE latency_cycles`` (from the start of the first dwell to its
+       trailer)
+     - DR-2, DR-4, DR-5, DR-6
+   * - stall
+     - workload (6)
+     - the host stalls 250 cycles from data word 40 of record 1, and again from
+       data word 100 of record 3 until cycle 600 of the dwell that sends
+       record 4. The records must come whole, cut, whole, cut, dropped and
+       whole. LOSS.records is 1, LOSS.words counts the cut words, and clearing
+       lost clears LOSS
+     - DR-7
+   * - axi
+     - short (2)
+     - reset values and ID, read-back of every field, unmapped and read-only
+       addresses, strobes other than 0xF, SETUP.links of 0, 17 and 31, a
+       read and a write of SETUP and COEF[5] in one cycle, locked writes
+       while busy refused, CONTROL and STATUS writes while busy taken
+     - DR-1, DR-8
+   * - stop
+     - partial (3, 3)
+     - run cleared at cycle 517 and set again at cycle 741 of one dwell. The
+       sweep ends after that link, the new one starts at the first boundary
+       after busy falls, and SWEEPS reads 3
+     - DR-1, DR-12
+   * - drain
+     - short (4)
+     - writes to SETUP, LINK, CELL and COEF refused at three points of the
+       dwell after run is cleared, records unchanged, the same write taken
+       once busy has fallen
+     - DR-8
+   * - reset_core
+     - short (4, 4)
+     - rst_core_n in record 1 while the host stalls. The offered word stays
+       until taken, one trailer with the lost and aborted flags follows,
+       sw_sel is 0, and the registers answer with busy 0 and keep their
+       values. Run set in the first clk_cfg cycle after the release starts a
+       sweep in dwell 1 that matches the model
+     - DR-9, DR-12
+   * - reset_cfg
+     - short (4, 4)
+     - rst_cfg_n in record 1. No AXI ready is seen during the reset, a read
+       and a write presented from the release are taken only after the
+       release edge, the open record is closed at once with the aborted and
+       lost flags, and no later record of that sweep is sent. STATUS.aborted
+       is set, every register is at its reset value, and a new run matches
+       the model
+     - DR-8, DR-9
+   * - reset_host
+     - short (4)
+     - rst_host_n in record 1 with res_ready high from the first cycle after.
+       res_valid falls at once and stays low, the next record is whole,
+       STATUS.host_reset is set, and LOSS.words lies between the cut words less
+       the FIFO depth and the cut words
+     - DR-9
+   * - cells
+     - cells (16)
+     - duplicate and unreachable cells: every record equal, and each such
+       cell flagged unfilled with 16 zero bins as the cell table predicts,
+       STATUS.unfilled
+     - DR-10
+   * - partial
+     - partial (5, 16)
+     - a run stopped after 5 sweeps sends no cell record, busy falls, the
+       locked registers take the next setup and the next run's frame starts
+       at snapshot 0
+     - DR-5
+   * - damaged
+     - short (2), damaged (4)
+     - adc_valid low with noise in every prefix period changes no record and
+       leaves STATUS.damaged clear, then adc_valid low in summed periods flags
+       the links of the model and sets STATUS.damaged
+     - DR-6
+
+The eleven runs take about 6 s together on the RTL, of which workload takes
+1.6 s, partial 1.1 s and cells 0.9 s.
+
+Gating simulation
+~~~~~~~~~~~~~~~~~
+
+The gating simulation (``tests/gating/run.sh``) wraps the testbench in
+``limpet_gating_tb``, runs the workload, and watches the five gated clocks and
+their enables inside the block. It counts, for each clk_core edge, whether
+each gated clock also rose. Its checks are:
+
+- the averager stops at least once in period 0 and once in period 17 of every
+  averaged link
+- the correlator stops at least once in cycles 1030 to 1087 of every dwell in
+  which it works
+- the calibration region stops at least once in cycles 0 to 199 of the dwell
+  after its link, between the last output of one link and the first of the
+  next
+- every gated clock rises exactly on the edges its enable asks for, and within
+  two edges of the enable rising, so within three cycles of the request
+- every record equals the model's
+
+The script prints one line a check and ends with ``N passed, N failed``. It
+exits with an error on any failure. To show that the checks can fail it
+builds changed copies of the top level under ``build/tb/gating``:
+``run.sh forced_on`` ties the averager's gate enable to 1, and
+``run.sh late_enable`` delays the correlator's enable by three cycles.
+With ``forced_on`` the averager checks fail on all 32 links while the records
+still match, which shows that a region that never stops goes unnoticed by the
+record comparison alone. With ``late_enable`` the correlator's restart takes
+four edges and its clock runs on edges its enable did not ask for, and the
+workload run fails for missing records.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run or check
+     - result
+   * - workload
+     - pass, ``link_cycles`` 1,088 and ``latency_cycles`` 2,232
+   * - stall, axi, stop, drain, reset_core, reset_host, cells, partial,
+       damaged
+     - pass
+   * - reset_cfg
+     - fails: the record cut by rst_cfg_n closes with trailer 0xF1040066,
+       which flags the abort but not the loss, although the record was cut
+       by a reset
+   * - gating, calibration
+     - fails: the calibration clock runs through 30 of 32 link boundaries,
+       because the region stays requested while the correlator works on the
+       next link
+   * - gating, other checks
+     - pass, every gated clock restarting one edge after its enable
+
+In the stall run the dropped record adds nothing to LOSS.words, which counts
+the 308 data words cut from the two truncated records. After the host reset
+LOSS.words was 155, while 156 data words of the cut record never arrived.
+The runs have not yet been made on a synthesized netlist.
