@@ -56,8 +56,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - A 513-word Doppler record between link records drops about 160 link
        words a frame with a host that never stalls.
      - DFT results are written back in place. Cell records of 16 bins leave
-       two per gap between link records.
-     - bench ``workload`` (16-link and one-link tables)
+       in the gaps between link records, three at most in a gap (two were
+       found too few for frames back to back).
+     - bench ``workload`` (a 16-link table, then two Doppler frames of a
+       one-link table back to back)
    * - DR-6
      - minor
      - The read-add-write pipeline writes B words 62 and 63 in the first
@@ -194,6 +196,7 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - The FIFO depth was derived from the link record rate, but two cell
        records and the framing words of the next link leave at up to
        75 Mwords/s in the gap of about 36 cycles.
-     - The depth is derived from that burst, with synchronizer delay and the
+     - The depth is derived from the burst of the gap (up to three cell
+       records and the framing words), with synchronizer delay and the
        reserved entry, and set to 32.
      - bench ``workload`` (32 cells, one-link table, host always ready)

@@ -368,7 +368,7 @@ A link record holds the calibrated impulse response of one link, 256 words in
 lag order. It leaves while the link's calibration runs, one data word in
 every 64/LAGS cycles. A cell record holds the 16-point Doppler spectrum of one
 cell over one frame of 16 sweeps. Cell records leave in the gaps between link
-records, at most two in a gap, in cell order.
+records, at most three in a gap, in cell order.
 
 Flags:
 

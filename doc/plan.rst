@@ -123,17 +123,25 @@ Result FIFO depth
 
 The worst burst into the FIFO with a host that never stalls comes at a link
 boundary at LAGS = 16. The FIR needs h[L + 7] for y[L], so 23 outputs of
-link n remain after its last pass and leave one in four cycles, while the
-first output of link n+1 comes about 128 cycles after that pass. The gap
-between the two link records is about 36 cycles. Into it go the trailer of
-link n, two cell records of 18 words and the header of link n+1, 38 words at
-up to one word a cycle (75 Mwords/s). The host takes 50 Mwords/s, so in the
-507 ns of the burst it removes about 25 words and 13 are left. The two-flop
-synchronizers hide up to three cycles of each clock from the other side,
-about four more words, and one entry is always kept for a trailer. That is
-about 18 entries, and we use 32, the next power of two, so a burst can also
-meet a host that pauses for about 12 words. At LAGS = 32 link words come at
-37.5 Mwords/s, below the host's rate, and the gaps are longer.
+link n remain after its last pass (handed over at cycle 1033) and the last
+one leaves at cycle 45 of the next dwell. The first output of link n+1 leaves
+at cycle 113, so the gap between the two link records is about 67 cycles.
+Into it go the trailer of link n, up to three cell records of 18 words and
+the header of link n+1, 56 words at up to one word a cycle (75 Mwords/s). The
+host takes 50 Mwords/s, so in the 747 ns of the burst it removes about 37
+words and 19 are left. The synchronizers hide up to three cycles of each
+clock from the other side, about four more words, and one entry is always
+kept for a trailer. That is about 24 entries, and we use 32, the next power of
+two. At LAGS = 32 link words come at 37.5 Mwords/s, below the host's rate,
+and the gaps are longer.
+
+Three cell records a gap, not two, are needed by the Doppler schedule. With a
+one-link table a frame completes every 16 dwells, and its transform starts
+only after the zero-fill of its last snapshot, so the first gap after it is
+lost. At two records a gap the 32 records would need all 16 remaining gaps
+of the next frame, which then completes while the last two are still to be
+sent (bench ``workload``, two frames back to back, failed that way). At three
+a gap they need 11.
 
 Clocks, resets and modes
 ------------------------
@@ -184,3 +192,247 @@ host side and the reset-crossing flags, all through two-flop synchronizers
 and bounded by set_max_delay without clock groups. clk_cfg to clk_core paths
 are single-cycle synchronous paths. The two trees share no path inside the
 block, so their hold needs buffers (DR-18).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - sequencer
+     - ``limpet_seq``
+     - clk_core, ungated
+     - dwell counter, sweep state, sw_sel, link tags, set selects, region
+       enables, abort, busy, STATUS, LOSS and SWEEPS
+   * - averager
+     - ``limpet_avg``
+     - averaging gate
+     - capture register, its own capture bank, read-add-write into set X
+   * - correlator
+     - ``limpet_corr``
+     - correlation gate
+     - its own capture bank, Golay chip window, LAGS lag accumulators
+   * - calibration
+     - ``limpet_cal``, ``limpet_cal_cmul``
+     - calibration gate
+     - pass window, held first lags, cyclic 8-tap complex FIR, rounding
+   * - Doppler engine
+     - ``limpet_dop``, ``limpet_dop_dft``
+     - Doppler gate
+     - cell match, corner-turn writes, zero-fill, in-place 16-point DFT,
+       cell record reads
+   * - output
+     - ``limpet_out``, ``limpet_out_fifo``
+     - output gate, clk_host
+     - record framing, holding buffer, result FIFO, reset crossings
+   * - configuration
+     - ``limpet_cfg``
+     - clk_cfg
+     - AXI4-Lite slave and registers
+   * - wrappers
+     - ``limpet_sram_avg``, ``limpet_sram_ct``, ``limpet_clock_gate``,
+       ``limpet_clock_mux``, ``limpet_sync``, ``limpet_reset_sync``
+     -
+     - kit macros and cells behind one interface each
+
+Every transfer between regions is a valid/ready pair, and the top level
+qualifies both valid and ready with the enables of both regions. The
+downstream side is always ready when the upstream offers, by the schedule
+below, and an assertion in each unit checks that no offered transfer waits.
+
+Schedule in the dwell
+---------------------
+
+Cycle numbers are dwell cycles at LAGS = 16. Cycle d ends with the edge at
+which its samples are captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - event
+     - cycles
+   * - averager
+     - read of the running sum (read_en high)
+     - 63 to 542 and 607 to 1086
+   * -
+     - write (write_en high), set select delayed with the data
+     - 34 to 545, 578 to 1087, 0 and 1 of the next dwell
+   * -
+     - pipeline from read port to write port
+     - 3 cycles
+   * - correlator
+     - reads of set Y, 16 passes of 64 cycles
+     - 4 to 1027
+   * -
+     - handoff of pass p to the calibration
+     - 73 + 64p, the last at 1033
+   * - calibration
+     - first output (lag 0) of the link
+     - 113
+   * -
+     - last output (lag 255)
+     - 45 of the next dwell
+   * - output
+     - link record, one data word every four cycles
+     - header at 113, trailer after cycle 45 of the next dwell
+   * -
+     - cell records, at most three in a gap
+     - between the trailer of a link record and the next header
+
+A word of the calibration output reaches the result FIFO in the same cycle
+when no cell record is being written. Otherwise it waits in the holding
+buffer of (18 LAGS + 63) / 64 + 1 entries (6 at LAGS = 16) until the cell
+record ends. The latency from the start of a link's dwell to its trailer is
+2,232 cycles (bench ``workload``), and a link record leaves every 1,088
+cycles.
+
+The correlator starts when it sees corr_run in cycle 3, reads words 0 to 31
+(A) and 32 to 63 (B) of all four macros of set Y for each pass, and forms the
+LAGS + 7 chips of its window from the closed form of the Golay pair. A term
+takes four pipeline stages (capture, pair sums, per-lag select and add,
+term), then the accumulator. The accumulators hold the pass's results in the
+cycle of the handoff and take the first term of the next pass one edge later,
+so no cycle is lost between passes.
+
+The calibration takes each pass into a window of LAGS + 7 entries and keeps
+lags 0 to 6 of the link for the end. It computes LAGS/8 complex products a
+cycle with three real multiplications each, in a four-stage multiplier, then
+sums, accumulates, shifts and rounds. It computes one output in 64/LAGS cycles
+and is busy 64 of every 64 cycles while a link is in progress, so each pass
+lands exactly as the previous window finishes.
+
+The Doppler engine writes each matched output into the filling corner-turn
+macro. At the last output of a sweep it zero-fills every cell that received no
+value in that snapshot. After snapshot 15 the macros swap, and the full one
+is transformed cell by cell: 16 reads into a buffer, then 16 bins of 16
+terms, written back over the inputs through the macro's idle write port,
+about 277 cycles a cell and 8,900 a frame. The twiddle table satisfies
+W[m + 4] = -j W[m], so each term is the input turned by a multiple of a
+quarter turn and added into one of four sums, and the bin is formed from
+those sums with the constants 15137, 6270 and 11585 by shifted additions. The
+result is the same, bit for bit, as the direct sum. A cell's record is read
+through port 1 once its own bins are written back, and record reads take
+priority over buffer loads. With a one-link table a frame lasts 17,408 cycles
+and its 32 records leave in 11 of the 16 gaps of the next frame.
+
+Clock gating
+------------
+
+The sequencer owns one enable flop per region. The edge that ends cycle t
+reaches a region when its enable is 1 during cycle t, and the enable follows
+the request of the cycle before, so a region gets its clock back in the
+second cycle after a request, within the three cycles allowed. The enable
+drives the gate's GATE pin directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - request
+     - idle window
+   * - averaging
+     - the schedule (cycles 31 to 543 and 575 to 1087 of an averaged link)
+       or the averager still busy with its write tail
+     - cycles 3 to 31 and 547 to 575, and every dwell without a link
+   * - correlation
+     - cycles 2 and 3 of a dwell with a link to correlate, then its own busy
+       until the last handoff
+     - cycles 1034 to 1087 and 0 to 2
+   * - calibration
+     - the two cycles ahead of each handoff, then its own busy until the last
+       output of the link is taken
+     - cycles 46 to 72
+   * - Doppler
+     - calibration busy, or its own busy (input pending, zero-fill, a frame
+       being transformed, unsent cell records)
+     - whenever the calibration and the Doppler engine are both idle
+   * - output
+     - calibration busy, Doppler busy, or its own busy (a record open, words
+       held, a loss event not yet reported)
+     - whenever nothing is pending
+
+Stops drain first. A region lets its busy fall only when its pipeline is
+empty, and the upstream unit offers nothing to a region whose request is
+low. An unsent cell record counts as Doppler work, so the corner-turn macros
+keep their clock until the output has read them. During an abort every
+enable is held on. Event pulses from a gated region into the sequencer are
+counted only when that region's clock ran on the edge that began the cycle.
+
+The ungated branch of clk_core serves the sequencer, the reset synchronizers,
+the core side of the FIFO's reset crossings and both clock pins of the eight
+averaging macros, whose accesses are stopped by their chip selects (the top
+level qualifies them with the region enables). The corner-turn macros are
+clocked by the Doppler gate.
+
+Result FIFO reset crossings
+---------------------------
+
+Each side of the result FIFO closes at once when its own reset is asserted
+and tells the other side through synchronizers on an ungated clock. The
+closed flag takes four stages and the Gray pointers three, so a side always
+sees the other closed no later than any pointer change that the reset causes.
+
+- On a host reset a flop pair on the ungated clk_core, reset by the host
+  reset, closes the core side and clears its pointers. The core side drops
+  the rest of any open record, counts each dropped data word, and waits for
+  the host side to report itself closed and then open again before it writes.
+- On a core reset a flop pair on clk_host closes the host side's reads. The
+  host side lets its offered word go, closes an open record with its own
+  trailer (kind from the header it passed, aborted and lost, the count of
+  data words it sent), clears its read pointer and waits until the core side
+  is out of reset and ready before it reads again.
+- The host side cannot know a link's damaged flag, so its own trailer carries
+  damaged = 0.
+
+The order (stop the other side, drain, clear, release, allow) is the one of
+the TileLink RegisterCrossing change.
+
+Memories and read capture
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - avg_mem[0..3] (set 0), avg_mem[4..7] (set 1)
+     - sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.50 um
+     - port 0 writes (averager), port 1 reads (averager's running sum or the
+       correlator)
+   * - ct_mem[0..1]
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 683.10 x 416.54 um
+     - port 0 writes (corner-turn, DFT results), port 1 reads (DFT buffer,
+       cell records)
+
+The macros register their inputs on the rising edge and drive read data
+after the following falling edge. The kit's typical view gives 0.34 to
+0.48 ns from the falling edge, and its simulation model 3 ns. A capture flop
+on the next rising edge therefore has half a period (6.67 ns) less the
+macro's delay, the 2:1 set mux and the wire. We put no other logic in that
+path, and the averager and the correlator each place their own capture bank
+next to the read ports. The macros have a typical view only, so every figure
+that rests on them is an estimate and carries a 10% derate in timing.
+
+Port 0 is used only for writes (write mask all ones) and port 1 only for
+reads. The averager and the correlator never read the same set in one
+cycle, which an assertion checks, and the averager reads a word three cycles
+before it writes it back, so no read meets a write of the same word.
+
+Clock insertion budget
+----------------------
+
+The clk_core insertion delay must stay within 3.5 ns to every flop and SRAM
+clock pin at ss with OCV. We budget 0.8 ns for the clock mux at the root,
+0.6 ns for a trunk of about 1 mm from the west pin to the clock hub near the
+die centre, 0.5 ns for the regional gate, 1.3 ns for the tree below it, and
+keep 0.3 ns spare. The five gates stand side by side in the hub with matched
+loads, so that their outputs agree within 0.3 ns. The clk_cfg and clk_host
+muxes stand beside them, are fed from scan_clk over matched routes, and their
+trees are built to clk_core's mean insertion, because in shift mode scan_clk
+runs through all three trees and is held to 0.5 ns of skew.

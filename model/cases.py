@@ -216,11 +216,12 @@ class Case:
 # CASES
 
 def workload():
-    case = Case("workload", "a full 16-link sweep, then 16 sweeps of one link that complete a Doppler frame")
+    case = Case("workload", "a full 16-link sweep, then 32 sweeps of one link that complete two Doppler frames, "
+                "so the second frame fills while the first is transformed and sent")
     selects = table_selects(16)
     case.add_run(setup_writes(16, 15, selects, tap_cells(selects, model.CELLS)), 16)
     single = [0x27]
-    case.add_run(setup_writes(1, 15, single, tap_cells(single, model.CELLS)), 16)
+    case.add_run(setup_writes(1, 15, single, tap_cells(single, model.CELLS)), 32)
     return case
 
 

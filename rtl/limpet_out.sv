@@ -113,8 +113,13 @@ module limpet_out #(
     end
 
     // GAP RULE
-    // At most two cell records go between link records. A dwell with no link
-    // record also counts as a gap, so records still leave after a run ends.
+    // At most three cell records go between link records. The gap is about 67
+    // cycles at LAGS = 16, and with only two a gap the 32 records of a frame of
+    // a one-link table would need every gap of the next frame, which then
+    // completes before the last of them has left. A dwell with no link record
+    // also counts as a gap, so records still leave after a run ends.
+    localparam logic [1:0] GAP_RECORDS = 2'd3;
+
     logic [1:0] gap_records;
     logic       link_in_dwell;
     logic       dwell_end;
@@ -150,7 +155,7 @@ module limpet_out #(
     assign start_ok = fifo_open && fifo_space;
     assign start_link = write_state == WRITE_IDLE && !flush && hold_count != '0 && hold_first;
     assign start_cell = write_state == WRITE_IDLE && !flush && hold_count == '0 && cell_valid
-                        && gap_records != 2'd2;
+                        && gap_records != GAP_RECORDS;
     assign cell_ready = write_state == WRITE_CELL && !flush;
 
     assign data_valid = (write_state == WRITE_LINK && hold_count != '0) || (write_state == WRITE_CELL && cell_valid);

@@ -1050,8 +1050,8 @@ module limpet_tb;
         cells = '{0, 0, 0, 0};
         if (name == "workload") begin
             runs = 2;
-            dwells = '{16, 16, 0, 0};
-            cells = '{0, 32, 0, 0};
+            dwells = '{16, 32, 0, 0};
+            cells = '{0, 64, 0, 0};
         end else if (name == "partial") begin
             runs = 2;
             dwells = '{10, 16, 0, 0};
@@ -1071,7 +1071,7 @@ module limpet_tb;
         real first_sweep_ns;
 
         plan_run(0, 0, 16);
-        plan_run(0, 1, 16);
+        plan_run(0, 1, 32);
         status_expect(32'h3F, 32'h0);
 
         apply_setup(0, 0);
@@ -1089,7 +1089,7 @@ module limpet_tb;
 
         status_expect(32'h3F, 32'h0);
         read_expect(LOSS, 32'h0);
-        read_expect(SWEEPS, 32'd16);
+        read_expect(SWEEPS, 32'd32);
 
         first = plan_link_first[0];
         last = plan_link_first[0] + 15;
