@@ -126,11 +126,13 @@ module limpet_out_fifo (
 
     // READ POINTER INTO THE CORE SIDE
     // Three stages against two for the closed flag, so a pointer cleared by a
-    // host reset is never seen before the flag.
+    // host reset is never seen before the flag. The third stage holds the
+    // write pointer values at which only one or no entry is left, so the space
+    // checks are two equality compares and not a Gray decode and a subtract.
     logic [5:0] read_gray_meta;
-    logic [5:0] read_gray_core;
-    logic [5:0] read_binary_core;
-    logic [5:0] used;
+    logic [5:0] read_binary_meta;
+    logic [5:0] one_left;
+    logic [5:0] none_left;
 
     limpet_sync #(.WIDTH(6)) u_read_sync (
         .clk(clk_free),
@@ -139,21 +141,22 @@ module limpet_out_fifo (
         .data_out(read_gray_meta)
     );
 
+    for (genvar i = 0; i < 6; i++) begin : read_binary
+        assign read_binary_meta[i] = ^read_gray_meta[5:i];
+    end
+
     always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
-            read_gray_core <= 6'd0;
+            one_left <= 6'd31;
+            none_left <= 6'd32;
         end else begin
-            read_gray_core <= read_gray_meta;
+            one_left <= read_binary_meta + 6'd31;
+            none_left <= read_binary_meta + 6'd32;
         end
     end
 
-    for (genvar i = 0; i < 6; i++) begin : read_binary
-        assign read_binary_core[i] = ^read_gray_core[5:i];
-    end
-
-    assign used = write_pointer - read_binary_core;
-    assign write_space = used <= 6'd30;
-    assign write_room = used <= 6'd31;
+    assign write_space = (write_pointer != one_left) && (write_pointer != none_left);
+    assign write_room = write_pointer != none_left;
 
     // CORE RESET INTO THE HOST SIDE
     logic core_up_bridge;
