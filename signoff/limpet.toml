@@ -25,8 +25,44 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets, and the SDC holds them to the design limit of 0.5 ns"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_host_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through each domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_host_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester drives the resets on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.async_second", "u_rst_host.async_second"]
+reason = "each side's synchronized reset clears a bridge synchronizer in the other domain, whose data input is tied high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out.u_fifo.u_write_sync.data_in", "u_out.u_fifo.core_ready"]
+reason = "Gray write pointer and the core side's ready flag, into clk_host"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out.u_fifo.read_gray", "u_out.u_fifo.host_closed"]
+reason = "Gray read pointer and the host side's closed flag, into the ungated clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out.u_fifo.memory"]
+reason = "FIFO words, read on clk_host only at entries that the synchronized write pointer shows as written"
