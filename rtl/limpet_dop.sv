@@ -39,33 +39,38 @@ module limpet_dop #(
     // INPUT REGISTER
     logic        take_valid;
     logic [7:0]  take_lag;
-    logic [3:0]  take_link;
     logic [31:0] take_data;
     logic [3:0]  take_snapshot;
     logic [15:0] take_frame;
     logic        take_sweep_done;
     logic        take_run_end;
-    logic        take_in_table;
+    logic [31:0] take_match;
+    logic [31:0] in_match;
+
+    // The cell compares run ahead of the input register, so the take stage
+    // starts from a match vector and not from 32 twelve-bit compares.
+    for (genvar i = 0; i < 32; i++) begin : cell_match
+        assign in_match[i] = ({1'b0, in_tag[3:0]} < links) && cells[12*i +: 12] == {in_tag[3:0], in_lag};
+    end
 
     always_ff @(posedge clk) begin
         take_lag <= in_lag;
-        take_link <= in_tag[3:0];
         take_data <= in_data;
         take_snapshot <= in_tag[15:12];
         take_frame <= in_tag[31:16];
         take_sweep_done <= in_tag[33];
         take_run_end <= in_tag[34];
-        take_in_table <= ({1'b0, in_tag[3:0]} < links);
+        take_match <= in_match;
     end
 
     // CELL MATCH
     logic [31:0] match;
+    logic [31:0] match_first;
     logic        match_any;
     logic [4:0]  match_cell;
 
-    for (genvar i = 0; i < 32; i++) begin : cell_match
-        assign match[i] = take_in_table && cells[12*i +: 12] == {take_link, take_lag};
-    end
+    assign match = take_match;
+    assign match_first = match & ~(match - 32'd1);
 
     always_comb begin
         match_any = |match;
@@ -87,7 +92,7 @@ module limpet_dop #(
     logic        frame_end;
     logic        frame_drop;
 
-    assign written_now = written | ((take_valid && match_any) ? (32'd1 << match_cell) : 32'd0);
+    assign written_now = written | ((take_valid && match_any) ? match_first : 32'd0);
     assign missing = ~written_now;
     assign snapshot_end = take_valid && take_lag == 8'd255 && take_sweep_done;
     assign frame_end = snapshot_end && take_snapshot == 4'd15;
