@@ -1,0 +1,285 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+source flow/timing.tcl
+read_verilog $::env(NETLIST)
+link_design limpet
+source flow/parasitics.tcl
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS BY ROLE
+proc macros_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            regexp {_mem\\?\[(\d+)\\?\]} [$inst getName] -> index
+            lappend found [list $index $inst]
+        }
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+set avg [macros_of $sram_avg *avg_mem*]
+set ct [macros_of $sram_ct *ct_mem*]
+if {[llength $avg] != 8 || [llength $ct] != 2} {
+    error "expected 8 averaging and 2 corner-turn macros, found [llength $avg] and [llength $ct]"
+}
+set avg_width [expr {[[[lindex $avg 0] getMaster] getWidth] / double($dbu)}]
+set avg_height [expr {[[[lindex $avg 0] getMaster] getHeight] / double($dbu)}]
+set ct_width [expr {[[[lindex $ct 0] getMaster] getWidth] / double($dbu)}]
+set ct_height [expr {[[[lindex $ct 0] getMaster] getHeight] / double($dbu)}]
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
+    set cell_area $::env(CELL_AREA)
+}
+set core_area [expr {$macro_area + $cell_area / $utilization}]
+set width [expr {sqrt($core_area * $aspect_ratio)}]
+set height [expr {$core_area / $width}]
+
+# Each arrangement has a least width and height at which its macros keep their gaps and face channels.
+switch $arrangement {
+    ring {
+        set least_width [expr {4 * $avg_width + 3 * $side_gap}]
+        set least_height [expr {2 * $face_channel + $ct_height + $avg_height + 2 * $side_gap + $avg_width + 2 * $row_pitch}]
+    }
+    rows {
+        set least_width [expr {4 * $avg_width + 3 * $side_gap}]
+        set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $face_gap + 2 * $row_pitch}]
+    }
+    default {
+        error "unknown arrangement $arrangement"
+    }
+}
+set width [expr {max($width, $least_width)}]
+set height [expr {max($height, $least_height)}]
+set width [expr {ceil($width / 0.46) * 0.46}]
+set height [expr {ceil($height / 2.72) * 2.72}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$width + 2 * $die_margin_x}] [expr {$height + 2 * $die_margin_y}]] \
+    -core_area [list $die_margin_x $die_margin_y [expr {$width + $die_margin_x}] [expr {$height + $die_margin_y}]]
+make_tracks
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+
+# MACRO PLACEMENT
+# Upright macros put their top edge 1.5 um above a 6.9 um line, where global routing cells begin, so that no cell row
+# is left half blocked. Turned macros sit with their lower supply pins under a met5 strap pair instead, because
+# horizontal straps cross their pins only there.
+proc snap_top {top} {
+    global row_pitch top_edge_offset
+    return [expr {floor(($top - $top_edge_offset) / $row_pitch) * $row_pitch + $top_edge_offset}]
+}
+proc snap_turned {bottom} {
+    global core_bottom strap5_pitch strap5_offset
+    set pitch $strap5_pitch
+    set first [expr {$core_bottom + $strap5_offset - 2.23}]
+    return [expr {$first + round(($bottom - $first) / $pitch) * $pitch}]
+}
+proc grid {value} {
+    return [expr {round($value / 0.005) * 0.005}]
+}
+proc put {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round([grid $x] * $dbu)}] [expr {round([grid $y] * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+switch $arrangement {
+    ring {
+        # North row, set 0, read face south
+        set gap [expr {($width - 4 * $avg_width) / 3.0}]
+        set top [snap_top [expr {$core_top - $face_channel}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] MX
+        }
+        set north_bottom [expr {$top - $avg_height}]
+
+        # South row, corner-turn macros and one averaging macro, read faces north
+        set top [snap_top [expr {$core_bottom + $face_channel + $ct_height + $row_pitch}]]
+        set ct_bottom [expr {$top - $ct_height}]
+        put [lindex $ct 0] $core_left $ct_bottom R0
+        put [lindex $ct 1] [expr {$core_right - $ct_width}] $ct_bottom R0
+        set center [expr {($core_left + $core_right) / 2.0}]
+        set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
+        put [lindex $avg 4] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}] R0
+
+        # The eighth averaging macro stands on the fourth, write face to read face
+        set top [snap_top [expr {$top + $face_gap + $avg_height + $row_pitch}]]
+        put [lindex $avg 7] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}] R0
+
+        # West and east sides, turned so that the read face looks into the middle
+        set middle [expr {($ct_bottom + $ct_height + $north_bottom) / 2.0}]
+        set bottom [snap_turned [expr {$middle - $avg_width / 2.0}]]
+        put [lindex $avg 5] [expr {$core_left + $face_channel}] $bottom R270
+        put [lindex $avg 6] [expr {$core_right - $face_channel - $avg_height}] $bottom R90
+
+        # Hub in the logic bridge above the stacked pair
+        set hub_x $center
+        set hub_y [expr {($top + $north_bottom) / 2.0}]
+    }
+    rows {
+        # North row, set 0, read face south
+        set gap [expr {($width - 4 * $avg_width) / 3.0}]
+        set top [snap_top [expr {$core_top - $face_channel}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] MX
+        }
+        set north_bottom [expr {$top - $avg_height}]
+
+        # South row, set 1, read face north
+        set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] R0
+        }
+
+        # Corner-turn macros at both ends of the middle row, read faces north
+        set middle [expr {($top + $north_bottom) / 2.0}]
+        set top [snap_top [expr {$middle + $ct_height / 2.0 + $row_pitch}]]
+        put [lindex $ct 0] [expr {$core_left + $face_channel}] [expr {$top - $ct_height}] R0
+        put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_width}] [expr {$top - $ct_height}] R0
+
+        set hub_x [expr {($core_left + $core_right) / 2.0}]
+        set hub_y $middle
+    }
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+tapcell -tapcell_master $tap_cell -distance 14
+
+# CLOCK HUB
+# The three root muxes and the five regional gates stand side by side at the hub, fixed through global placement, so that the
+# gate outputs match by construction and the clk_core trunk runs straight from the west pin.
+set hub {}
+foreach pattern {u_mux_cfg* u_mux_core* u_gate_avg* u_gate_corr* u_gate_cal* u_gate_dop* u_gate_out* u_mux_host*} {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend hub $inst
+        }
+    }
+}
+set hub_width 0.0
+foreach inst $hub {
+    set hub_width [expr {$hub_width + [[$inst getMaster] getWidth] / double($dbu) + 0.92}]
+}
+set row_height 2.72
+set y [expr {$core_bottom + round(($hub_y - $core_bottom) / $row_height) * $row_height}]
+set x [expr {$core_left + round(($hub_x - $hub_width / 2.0 - $core_left) / 0.46) * 0.46}]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == round($y * $dbu)} {
+        set hub_orient [$row getOrient]
+    }
+}
+foreach inst $hub {
+    $inst setOrient $hub_orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + 0.92}]
+}
+
+# CHANNEL BLOCKAGES
+# The placer fills the gaps between macros, and global routing then overflows at their mouths.
+set boxes {}
+foreach inst [concat $avg $ct] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {round(($face_gap + 1) * $dbu)}]
+foreach a $boxes {
+    foreach b $boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        lassign $b bx0 by0 bx1 by1
+        if {$ax1 <= $bx0 && $bx0 - $ax1 <= $reach && min($ay1, $by1) > max($ay0, $by0)} {
+            set blockage [odb::dbBlockage_create $block $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+            $blockage setSoft
+        }
+        if {$ay1 <= $by0 && $by0 - $ay1 <= $reach && min($ax1, $bx1) > max($ax0, $bx0)} {
+            set blockage [odb::dbBlockage_create $block [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+            $blockage setSoft
+        }
+    }
+}
+
+# PINS
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+set west [ports {clk_core scan_clk rst_core_n adc_*}]
+set north [ports {sw_sel*}]
+set east [ports {clk_host rst_host_n res_*}]
+set south [ports {clk_cfg rst_cfg_n cfg_* scan_mode scan_en scan_in* scan_out*}]
+set die_width [expr {$width + 2 * $die_margin_x}]
+set die_height [expr {$height + 2 * $die_margin_y}]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+
+# SCAN FLOPS
+# scan_replace takes the twins with an unused inverted output (sedfxbp, sdfrbp) whatever dont_use says, and
+# replace_cell will not swap them back, so they cost 2.5 to 3.8 um2 a flop.
+set_dft_config -max_chains $scan_chains -max_length $scan_length
+scan_replace
+
+# SUPPLY CONNECTIONS
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+
+# REPORT
+set report [open $build/2_floorplan.rpt w]
+puts $report [format "arrangement %s" $arrangement]
+puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
+puts $report [format "core %.2f x %.2f um (%.3f mm2), ratio %.2f, least %.1f x %.1f" $width $height \
+    [expr {$width * $height / 1e6}] [expr {$width / $height}] $least_width $least_height]
+puts $report [format "die %.2f x %.2f um" $die_width $die_height]
+puts $report [format "utilization %.1f%% of the core less macros" \
+    [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
+foreach inst [concat $avg $ct] {
+    set box [$inst getBBox]
+    puts $report [format "%-40s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $report
+report_design_area
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,65 @@
+# PLATFORM
+set build $::env(BUILD)
+set kit_dir $build/kit
+set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+set lib_ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_ff $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+set sram_avg sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_ct sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lefs [list $kit_dir/$sram_avg.lef $kit_dir/$sram_ct.lef]
+set sram_libs [list $kit_dir/${sram_avg}_TT_1p8V_25C.lib $kit_dir/${sram_ct}_TT_1p8V_25C.lib]
+
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Wire parasitics per layer (kohm/um, pF/um), correlated to extraction on this kit.
+set layer_rc {
+    met1 8.929e-04 1.72375e-04
+    met2 8.929e-04 1.36233e-04
+    met3 1.567e-04 2.14962e-04
+    met4 1.567e-04 1.48128e-04
+    met5 1.781e-05 1.54087e-04
+}
+set via_rc {mcon 9.249e-03 via 4.5e-03 via2 3.369e-03 via3 3.766e-04 via4 5.8e-06}
+
+# SYNTHESIS
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set abc_delay_ps 12000    ;# clk_core less uncertainty, scan mux and OCV
+
+# FLOORPLAN
+set utilization 0.48
+set aspect_ratio 1.4
+set arrangement [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : "ring"}]
+set face_channel 45.0     ;# logic strip in front of a macro face that looks at the core edge
+set side_gap 35.0         ;# between macros where only side pins meet
+set face_gap 60.0         ;# between macros whose pin faces meet
+set row_pitch 6.9         ;# two standard-cell rows
+set top_edge_offset 1.5   ;# macro top edge above a row-pair line
+set macro_halo 2.0
+set die_margin_x 9.66
+set die_margin_y 8.16
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# POWER GRID
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 54.28
+set strap5_width 1.6
+set strap5_spacing 1.8      ;# pair centres 3.4 um apart, as a turned macro's lower supply pins
+set strap5_pitch 27.2
+set strap5_offset 13.6
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains 8
+set scan_length 1000
+
+# GLOBAL ROUTE
+set routing_layers met1-met4
+set clock_layers met3-met4
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
