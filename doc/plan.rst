@@ -436,3 +436,128 @@ loads, so that their outputs agree within 0.3 ns. The clk_cfg and clk_host
 muxes stand beside them, are fed from scan_clk over matched routes, and their
 trees are built to clk_core's mean insertion, because in shift mode scan_clk
 runs through all three trees and is held to 0.5 ns of skew.
+
+Size
+----
+
+The first synthesis at LAGS = 16 gave 58,777 cells, of which 10 are macros,
+with 478,170 um2 of standard cells before scan (run ``synth``, runs/). At
+LAGS = 32 it gave 94,081 cells. LAGS = 16 comes nearer the estimate of
+38,000, so LAGS is 16. The counts per unit come from a separate hierarchical
+synthesis and add up to about 69,000, because flat synthesis shares logic
+across units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - estimate
+   * - correlator
+     - 21,293
+     - 14,000
+   * - calibration (two complex multipliers of 9,709)
+     - 26,393
+     - 7,000
+   * - Doppler engine
+     - 9,957
+     - 4,000
+   * - configuration
+     - 6,361
+     - 3,500
+   * - output
+     - 3,980
+     - 2,500
+   * - averager
+     - 1,820
+     - 2,500
+   * - sequencer
+     - 1,215
+     - 800
+
+The calibration FIR is the largest overrun. At LAGS = 16 it needs two complex
+multiply-accumulates a cycle to keep pace, six 19 x 17 multipliers with
+three real products each, and the delay-oriented mapping that the 13.3 ns
+period needs at ss roughly doubles the cell count of a multiplier against an
+area mapping (the area changes much less). The synthesis maps 8,962 flops
+against about 6,500 planned.
+
+Floorplan
+---------
+
+The outline follows from a starting utilization of 48%, the synthesized
+standard-cell area over the core less the macros' footprint, at a width to
+height ratio of about 1.4. With 478,170 um2 of cells and 2.095 mm2 of macros
+the core is 3.096 mm2, 2,080.58 x 1,487.84 um, in a die of 2,099.90 x
+1,504.16 um.
+
+The ring of the architecture does not fit as first drawn. Between the north
+row of averaging macros (397.5 um) with a 45 um logic strip above its write
+face, and the south row of corner-turn macros (416.54 um) with its strip,
+only about 592 um of height is left. That holds one turned averaging macro on
+each side (479.78 um tall with 35 um above and below), not three. The eighth
+averaging macro therefore stands on the fourth in the south centre, write
+face to read face 60 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place
+     - orientation
+   * - avg_mem[0..3] (set 0)
+     - north row, read faces south
+     - MX
+   * - ct_mem[0], ct_mem[1]
+     - south-west and south-east corners
+     - R0
+   * - avg_mem[4], avg_mem[7]
+     - south centre, stacked
+     - R0
+   * - avg_mem[5], avg_mem[6]
+     - west and east sides, read faces inwards
+     - R270, R90
+
+- Every averaging macro has logic on both faces. Every face that looks at the
+  core edge has a 45 um strip of rows in front of it.
+- Macros stand 35 um apart where only side pins meet and 60 um where faces
+  meet, and every gap under 70 um carries a soft placement blockage.
+- The clock hub (the three root muxes and the five regional gates) sits in
+  the logic above the south centre pair, about 1,027 um of trunk from the
+  clk_core pin, and its cells are fixed during global placement.
+- Pins: clk_core, scan_clk, rst_core_n and adc_* on the west edge, sw_sel on
+  the north, clk_host, rst_host_n and res_* on the east, clk_cfg, rst_cfg_n,
+  cfg_* and the scan ports on the south. Signals use met1 to met4, and met5
+  carries power.
+
+The rows arrangement (set 0 north, set 1 south, corner-turn macros at both
+ends of the middle band) was placed for comparison. The ring failed on 9
+clk_core endpoints at placement against 1,122 for the rows, kept clk_host
+clean (+3.89 ns against -1.82 ns) and had fewer bins over 80% density (29
+against 51), so we use the ring (runs/placement-arrangements.rst).
+
+Both arrangements are crowded. Placement starts at 68 to 71% of the area left
+free between the macros, halos and channel blockages, and ends near 82% after
+scan replacement and repair, well above the 68% at which this kit has routed.
+Whether the 48% outline routes is decided at the first full pass.
+
+Power grid
+----------
+
+The grid is met1 rails, met4 vertical straps at 54.28 um and met5 horizontal
+strap pairs at 27.2 um that run over the macros onto their met4 supply pins.
+One supply pair (VPWR and VGND) feeds cells and macros. The block is fed at
+both ends of every met5 strap on the west and east edges, 110 points on each
+net, which the flow writes out for sign-off as the power sources. The static
+drop limit is 3% per rail, with 8 mW for each averaging macro and 3 mW for
+each corner-turn macro added to the simulated power.
+
+Scan
+----
+
+There are at most eight chains of at most 1,000 flops, ordered by placement.
+A chain stays in one clock domain or crosses with a lockup latch, and none
+ends on a synchronizer's first stage. The reset synchronizers are bypassed
+while scan_mode is 1. Flops are replaced by their scan twins after the
+floorplan, the chains are stitched after placement, and until then scan_out
+is tied low and gated by scan_mode in the RTL.

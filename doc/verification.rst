@@ -79,9 +79,9 @@ Every case runs at the planned LAGS of 16. A dwell is 1,088 lines of
      - runs (dwells, links, shift)
      - exercises
    * - workload
-     - 16, 16, 15 then 16, 1, 15
-     - one sweep of a full table, then 16 sweeps of one link that complete a
-       frame and send 32 cell records
+     - 16, 16, 15 then 32, 1, 15
+     - one sweep of a full table, then 32 sweeps of one link that complete two
+       frames back to back and send 64 cell records
    * - short
      - 4, 2, 15
      - two sweeps, used by the stall, AXI, restart, reconfiguration and reset
@@ -216,9 +216,10 @@ Runs
      - checks
      - review finding
    * - workload
-     - workload (16, 16)
-     - a 16-link sweep and a frame of 16 one-link sweeps, with every link and
-       cell record equal, no loss and SWEEPS of 16. It prints
+     - workload (16, 32)
+     - a 16-link sweep and two frames of one-link sweeps back to back, so the
+       second frame fills while the first is transformed and sent, with every
+       link and cell record equal, no loss and SWEEPS of 32. It prints
        ``FIGURE link_cycles`` (cycles between the trailers of the first and
        last link record of the 16-link sweep, over 15) and
        ``FIGURE latency_cycles`` (from the start of the first dwell to its
@@ -330,29 +331,30 @@ workload run fails for missing records.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+All eleven runs pass under ``signoff run signoff/limpet.toml --only
+design,bench`` (17 of 17 items), with ``link_cycles`` 1,088 and
+``latency_cycles`` 2,232, in about 27 s including the build. The gating
+simulation passes its 14 checks, and ``tests/reset_x/run.sh`` passes 2,640
+checks of the control outputs after reset. Coverage reaches the bar (lines
+and branches over 90%). Mutants: 25 of the 30 drawn over all modules are
+caught against a bar of 26, and the control-logic draw passes. The survivors
+are listed in signoff/pending with the reason each is out of reach of a short
+run.
 
-   * - run or check
-     - result
-   * - workload
-     - pass, ``link_cycles`` 1,088 and ``latency_cycles`` 2,232
-   * - stall, axi, stop, drain, reset_core, reset_host, cells, partial,
-       damaged
-     - pass
-   * - reset_cfg
-     - fails: the record cut by rst_cfg_n closes with trailer 0xF1040066,
-       which flags the abort but not the loss, although the record was cut
-       by a reset
-   * - gating, calibration
-     - fails: the calibration clock runs through 30 of 32 link boundaries,
-       because the region stays requested while the correlator works on the
-       next link
-   * - gating, other checks
-     - pass, every gated clock restarting one edge after its enable
+Three faults were found by these runs and fixed in the RTL:
+
+- The first workload with two frames back to back failed: with two cell
+  records a gap, the first frame's last records were still unsent when the
+  second frame completed. The output now sends up to three a gap.
+- reset_cfg failed because a record cut by rst_cfg_n carried the aborted flag
+  without the lost flag. Both are now set.
+- The calibration clock ran through 30 of 32 link boundaries, because its
+  request followed the correlator's busy. It is now requested only in the two
+  cycles before each handoff, and the region stops between links.
 
 In the stall run the dropped record adds nothing to LOSS.words, which counts
-the 308 data words cut from the two truncated records. After the host reset
-LOSS.words was 155, while 156 data words of the cut record never arrived.
-The runs have not yet been made on a synthesized netlist.
+the data words cut from the two truncated records. After a host reset
+LOSS.words counts the words the core side dropped, which can be one fewer
+than the words the host never saw, because a word already in the host's
+output register is lost with the reset. The runs have not yet been made on a
+synthesized netlist (gatesim).
