@@ -361,6 +361,7 @@ module limpet #(
         .clk(clk_out),
         .clk_free(clk_core_root),
         .rst_n(core_rst_n),
+        .scan_mode(scan_mode),
         .flush(flush),
         .dwell_cycle(dwell_cycle),
         .link_valid(cal_valid & en_cal & en_dop & en_out),

@@ -3,6 +3,7 @@ module limpet_out_fifo (
     input  logic        clk,            // gated clk_core, write side
     input  logic        clk_free,       // ungated clk_core
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic        write_en,
     input  logic [32:0] write_word,     // {last, data}
     output logic        write_open,     // both sides out of reset and joined
@@ -54,7 +55,9 @@ module limpet_out_fifo (
         .data_out(host_up)
     );
 
-    assign side_rst_n = rst_n & host_up;
+    // The bridge output is a scan flop, so scan_mode holds this reset off to
+    // keep the shift from clearing the core side.
+    assign side_rst_n = rst_n & (host_up | scan_mode);
 
     limpet_sync u_host_up_sync (
         .clk(clk_free),
