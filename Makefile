@@ -23,7 +23,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn place groute-trial ci-place clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place groute-trial ci-place ci clean FORCE
 FORCE:
 
 all: groute-trial
@@ -59,11 +59,18 @@ $(BUILD)/stamp/pdn: flow/pdn.tcl flow/settings.tcl $(BUILD)/stamp/floorplan FORC
 $(BUILD)/3_pdn.odb: $(BUILD)/stamp/pdn $(BUILD)/2_floorplan.odb
 	$(OPENROAD) -log $(BUILD)/3_pdn.log flow/pdn.tcl
 
-# PLACEMENT
+# GLOBAL PLACEMENT
+gpl: $(BUILD)/4_1_gpl.odb
+$(BUILD)/stamp/gpl: flow/global_place.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/pdn FORCE
+	$(call stamp,gpl)
+$(BUILD)/4_1_gpl.odb: $(BUILD)/stamp/gpl $(BUILD)/3_pdn.odb
+	$(OPENROAD) -log $(BUILD)/4_1_gpl.log flow/global_place.tcl
+
+# REPAIR AND DETAILED PLACEMENT
 place: $(BUILD)/4_place.odb
-$(BUILD)/stamp/place: flow/place.tcl flow/picture.py flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/pdn FORCE
+$(BUILD)/stamp/place: flow/place.tcl flow/picture.py flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/gpl FORCE
 	$(call stamp,place)
-$(BUILD)/4_place.odb: $(BUILD)/stamp/place $(BUILD)/3_pdn.odb
+$(BUILD)/4_place.odb: $(BUILD)/stamp/place $(BUILD)/4_1_gpl.odb
 	$(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/4_place.def $(BUILD)/4_place.png
 	cat $(BUILD)/4_place/clock_groups.rpt $(BUILD)/4_place/density.rpt
@@ -75,9 +82,21 @@ $(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/
 $(BUILD)/5_groute.odb: $(BUILD)/stamp/groute $(BUILD)/4_place.odb
 	$(OPENROAD) -log $(BUILD)/5_groute.log flow/groute.tcl
 
-# CI PATH
-ci-place: $(BUILD)/4_place.odb
-	$(OPENROAD) -log $(BUILD)/ci_check.log flow/check_place.tcl
+# CI
+# CI stops at global placement, which is enough to hold the constraints, macros, supplies and scan to their rules.
+CI_DB = $(BUILD)/4_1_gpl.odb
+
+ci-place: $(CI_DB)
+	PLACED_DB=$(CI_DB) $(OPENROAD) -log $(BUILD)/ci/check_place.log flow/check_place.tcl
+
+ci:
+	python3 -m pytest -q model
+	signoff run -j $(THREADS) signoff/limpet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	bash tests/reset_x/run.sh
+	bash tests/gating/run.sh
+	$(MAKE) ci-place
+	signoff run -j $(THREADS) signoff/limpet.toml --early $(CI_DB) --out build/signoff/ci-early
+	PLACED_DB=$(CI_DB) FLOORPLAN_DB=$(BUILD)/3_pdn.odb openroad -exit -no_splash -no_init tests/floorplan/check.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/4_place.odb
+read_db $::env(PLACED_DB)
 source flow/timing.tcl
 source flow/parasitics.tcl
 
@@ -10,7 +10,8 @@ set failures {}
 
 # CONSTRAINTS
 # A pattern that matches nothing is only a warning in the timer, so the log of reading the SDC is searched for it.
-set log $build/ci_sdc.log
+file mkdir $build/ci
+set log $build/ci/sdc.log
 sta::redirect_file_begin $log
 read_sdc $::env(SDC)
 sta::redirect_file_end
@@ -21,17 +22,34 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-set setup_report $build/ci_check_setup.rpt
+set setup_report $build/ci/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set handle [open $setup_report]
 set text [read $handle]
 close $handle
-# Scan data and enable pins stay open until the chains are stitched after placement, so they are not counted.
+# Scan enable pins stay open until the chains are stitched after placement, so they are not counted.
+# check_setup also lists the first flop of each reset synchronizer, whose only path is bounded by set_max_delay from
+# the reset port, so an endpoint that a path delay exception times is accepted.
 set open_scan 0
+set bounded 0
 foreach line [split $text "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> pin]} {
         if {[regexp {/SC[DE]$} $pin]} {
             incr open_scan
+            continue
+        }
+        set endpoint [get_pins -quiet $pin]
+        if {$endpoint eq ""} {
+            set endpoint [get_ports -quiet $pin]
+        }
+        set timed 0
+        foreach path [find_timing_paths -to $endpoint -path_delay max] {
+            if {[get_property $path slack] < 1e29} {
+                set timed 1
+            }
+        }
+        if {$timed} {
+            incr bounded
         } else {
             lappend failures "unconstrained or unclocked: $pin"
         }
@@ -39,7 +57,7 @@ foreach line [split $text "\n"] {
         lappend failures $message
     }
 }
-puts "open scan pins left out: $open_scan"
+puts "open scan pins left out: $open_scan, endpoints timed by a path delay exception: $bounded"
 
 # MACROS
 set block [ord::get_db_block]
@@ -63,8 +81,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Cells are not yet on their rows at global placement, so the grid is checked with the fixed cells only, and the
+# supply pins of the rest are checked above.
 foreach net_name {VPWR VGND} {
-    if {[catch {check_power_grid -net $net_name} message]} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
         lappend failures "grid $net_name: $message"
     }
 }

@@ -104,9 +104,10 @@ proc snap_turned {bottom} {
 proc grid {value} {
     return [expr {round($value / 0.005) * 0.005}]
 }
-proc put {inst x y orient} {
+proc put {inst x y} {
+    global macro_orientation arrangement
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    $inst setOrient $orient
+    $inst setOrient [dict get $macro_orientation $arrangement [string map {\\ ""} [$inst getName]]]
     $inst setLocation [expr {round([grid $x] * $dbu)}] [expr {round([grid $y] * $dbu)}]
     $inst setPlacementStatus FIRM
 }
@@ -117,28 +118,28 @@ switch $arrangement {
         set gap [expr {($width - 4 * $avg_width) / 3.0}]
         set top [snap_top [expr {$core_top - $face_channel}]]
         for {set i 0} {$i < 4} {incr i} {
-            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] MX
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
         }
         set north_bottom [expr {$top - $avg_height}]
 
         # South row, corner-turn macros and one averaging macro, read faces north
         set top [snap_top [expr {$core_bottom + $face_channel + $ct_height + $row_pitch}]]
         set ct_bottom [expr {$top - $ct_height}]
-        put [lindex $ct 0] $core_left $ct_bottom R0
-        put [lindex $ct 1] [expr {$core_right - $ct_width}] $ct_bottom R0
+        put [lindex $ct 0] $core_left $ct_bottom
+        put [lindex $ct 1] [expr {$core_right - $ct_width}] $ct_bottom
         set center [expr {($core_left + $core_right) / 2.0}]
         set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
-        put [lindex $avg 4] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}] R0
+        put [lindex $avg 4] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}]
 
         # The eighth averaging macro stands on the fourth, write face to read face
         set top [snap_top [expr {$top + $face_gap + $avg_height + $row_pitch}]]
-        put [lindex $avg 7] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}] R0
+        put [lindex $avg 7] [expr {$center - $avg_width / 2.0}] [expr {$top - $avg_height}]
 
         # West and east sides, turned so that the read face looks into the middle
         set middle [expr {($ct_bottom + $ct_height + $north_bottom) / 2.0}]
         set bottom [snap_turned [expr {$middle - $avg_width / 2.0}]]
-        put [lindex $avg 5] [expr {$core_left + $face_channel}] $bottom R270
-        put [lindex $avg 6] [expr {$core_right - $face_channel - $avg_height}] $bottom R90
+        put [lindex $avg 5] [expr {$core_left + $face_channel}] $bottom
+        put [lindex $avg 6] [expr {$core_right - $face_channel - $avg_height}] $bottom
 
         # Hub in the logic bridge above the stacked pair
         set hub_x $center
@@ -149,21 +150,21 @@ switch $arrangement {
         set gap [expr {($width - 4 * $avg_width) / 3.0}]
         set top [snap_top [expr {$core_top - $face_channel}]]
         for {set i 0} {$i < 4} {incr i} {
-            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] MX
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
         }
         set north_bottom [expr {$top - $avg_height}]
 
         # South row, set 1, read face north
         set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
         for {set i 0} {$i < 4} {incr i} {
-            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}] R0
+            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
         }
 
         # Corner-turn macros at both ends of the middle row, read faces north
         set middle [expr {($top + $north_bottom) / 2.0}]
         set top [snap_top [expr {$middle + $ct_height / 2.0 + $row_pitch}]]
-        put [lindex $ct 0] [expr {$core_left + $face_channel}] [expr {$top - $ct_height}] R0
-        put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_width}] [expr {$top - $ct_height}] R0
+        put [lindex $ct 0] [expr {$core_left + $face_channel}] [expr {$top - $ct_height}]
+        put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_width}] [expr {$top - $ct_height}]
 
         set hub_x [expr {($core_left + $core_right) / 2.0}]
         set hub_y $middle
@@ -211,7 +212,7 @@ foreach inst [concat $avg $ct] {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set reach [expr {round(($face_gap + 1) * $dbu)}]
+set reach [expr {round($channel_width * $dbu)}]
 foreach a $boxes {
     foreach b $boxes {
         lassign $a ax0 ay0 ax1 ay1
@@ -250,10 +251,57 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
 # SCAN FLOPS
-# scan_replace takes the twins with an unused inverted output (sedfxbp, sdfrbp) whatever dont_use says, and
-# replace_cell will not swap them back, so they cost 2.5 to 3.8 um2 a flop.
-set_dft_config -max_chains $scan_chains -max_length $scan_length
-scan_replace
+# scan_replace takes the twins with an inverted output (sdfxbp, sdfrbp, sedfxbp) whatever dont_use says, so each flop
+# is rebuilt here on its Q-only twin under its own name. SCD takes the flop's own Q and SCE is left open, because the
+# chain stitching after placement connects both, and a tie cell would only have to be removed again.
+set scan_twins {
+    dfxtp sdfxtp_1
+    dfrtp sdfrtp_1
+    dfstp sdfstp_1
+    edfxtp sedfxtp_1
+}
+set flops_before 0
+set area_before 0.0
+set area_after 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sky130_fd_sc_hd__(e?df\w*)_\d+$} [$master getName] -> function]} continue
+    if {![dict exists $scan_twins $function]} {
+        error "[$inst getName]: [$master getName] has no scan twin in the list"
+    }
+    set twin [[ord::get_db] findMaster sky130_fd_sc_hd__[dict get $scan_twins $function]]
+    set name [$inst getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area_before [expr {$area_before + $area}]
+    incr flops_before
+
+    $inst rename ${name}_plain
+    set scan [odb::dbInst_create $block $twin $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$scan findITerm $pin] connect $net
+        }
+    }
+    set q [[$scan findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        error "$name has no net on Q"
+    }
+    [$scan findITerm SCD] connect $q
+    odb::dbInst_destroy $inst
+    set area_after [expr {$area_after + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+}
+set flops_after 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr flops_after
+    }
+}
+if {$flops_after != $flops_before} {
+    error "$flops_before flops before the scan swap and $flops_after scan flops after it"
+}
 
 # SUPPLY CONNECTIONS
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
@@ -273,6 +321,8 @@ puts $report [format "core %.2f x %.2f um (%.3f mm2), ratio %.2f, least %.1f x %
 puts $report [format "die %.2f x %.2f um" $die_width $die_height]
 puts $report [format "utilization %.1f%% of the core less macros" \
     [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
+puts $report [format "scan flops %d of %d, flop area %.0f um2 before and %.0f um2 after" \
+    $flops_after $flops_before $area_before $area_after]
 foreach inst [concat $avg $ct] {
     set box [$inst getBBox]
     puts $report [format "%-40s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \

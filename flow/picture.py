@@ -40,4 +40,4 @@ for node in view.each_layer():
     else:
         node.visible = False
 view.zoom_fit()
-view.save_image(image_file, 900, 660)
+view.save_image(image_file, 800, 580)

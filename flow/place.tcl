@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/3_pdn.odb
+read_db $build/4_1_gpl.odb
 source flow/timing.tcl
 source flow/parasitics.tcl
 read_sdc $::env(SDC)
@@ -9,18 +9,15 @@ read_sdc $::env(SDC)
 set reports $build/4_place
 file mkdir $reports
 
-# CONSTRAINT CHECKS
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/check_setup.rpt
-
-# GLOBAL PLACEMENT
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
-global_placement -timing_driven -density $place_density
+# TIE CELLS
+# Synthesis leaves one tie-high and one tie-low cell for the whole die, whose nets run to SRAM pins and constant
+# outputs on every side at up to 4.5 ns of slew, and repair_design leaves tie nets alone. Each load gets its own.
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 
 # ELECTRICAL REPAIR
-estimate_parasitics -placement
 set_dont_use $dont_use
+estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
@@ -32,7 +29,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 # Where the placer packs cells tighter than the rows allow, the legalizer needs more than its default reach
 # (500 sites, 100 rows), so the reach is doubled.
-detailed_placement -max_displacement {1000 200}
+set reach {1000 200}
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement $reach
+
+# REPAIR AFTER LEGALIZATION
+# Legalization stretches the nets of the cells it moves far, so slew and setup are repaired again on the legal
+# placement and the new and resized cells are legalized once more.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement -verbose
 
@@ -154,5 +162,6 @@ for {set j [expr {$rows - 1}]} {$j >= 0} {incr j -1} {
 puts $map [format "peak %.2f, bins over 80%%: %d" $peak $crowded]
 close $map
 
+global_connect
 write_db $build/4_place.odb
 write_def $build/4_place.def

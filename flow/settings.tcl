@@ -40,10 +40,39 @@ set face_gap 60.0         ;# between macros whose pin faces meet
 set row_pitch 6.9         ;# two standard-cell rows
 set top_edge_offset 1.5   ;# macro top edge above a row-pair line
 set macro_halo 2.0
+set channel_width 70.0    ;# widest gap between macros that gets a soft blockage, a face gap after rounding to the rows
 set die_margin_x 9.66
 set die_margin_y 8.16
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+
+# Macro orientation by arrangement
+set macro_orientation {
+    ring {
+        avg_mem[0].u_avg_mem.u_macro MX
+        avg_mem[1].u_avg_mem.u_macro MX
+        avg_mem[2].u_avg_mem.u_macro MX
+        avg_mem[3].u_avg_mem.u_macro MX
+        avg_mem[4].u_avg_mem.u_macro R0
+        avg_mem[5].u_avg_mem.u_macro R270
+        avg_mem[6].u_avg_mem.u_macro R90
+        avg_mem[7].u_avg_mem.u_macro R0
+        ct_mem[0].u_ct_mem.u_macro R0
+        ct_mem[1].u_ct_mem.u_macro R0
+    }
+    rows {
+        avg_mem[0].u_avg_mem.u_macro MX
+        avg_mem[1].u_avg_mem.u_macro MX
+        avg_mem[2].u_avg_mem.u_macro MX
+        avg_mem[3].u_avg_mem.u_macro MX
+        avg_mem[4].u_avg_mem.u_macro R0
+        avg_mem[5].u_avg_mem.u_macro R0
+        avg_mem[6].u_avg_mem.u_macro R0
+        avg_mem[7].u_avg_mem.u_macro R0
+        ct_mem[0].u_ct_mem.u_macro R0
+        ct_mem[1].u_ct_mem.u_macro R0
+    }
+}
 
 # POWER GRID
 set rail_width 0.48
@@ -56,6 +85,7 @@ set strap5_offset 13.6
 
 # PLACEMENT
 set place_density 0.62
+set global_padding 1      ;# sites right of each cell in global placement, kept free for repair buffers
 set scan_chains 8
 set scan_length 1000
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build directory. Figures at placement rest on the SRAMs' typical
-view with a 10% derate, so every slack involving a macro is an estimate.
+view with a 10% derate, so every slack involving a macro is an estimate. WNS and TNS are the worst clock's, and
+cell area is the design area less the macros. `placement-closure.rst` records the last run.
 
 .. list-table::
    :header-rows: 1
@@ -40,18 +41,26 @@ view with a 10% derate, so every slack involving a macro is an estimate.
      - not run
      - not reported
    * - ring, clock hub, wider legalizer reach
-     - placement, global route running
+     - placement, global route stopped unfinished
      - -2.28
      - -8.26
      - 0.00 (ideal clocks)
-     - pending
+     - not known
      - not run
      - 694,724
    * - rows, clock hub, wider legalizer reach
-     - placement, global route running
+     - placement, global route stopped unfinished
      - -2.54
      - -1,686.57
      - 0.00 (ideal clocks)
-     - pending
+     - not known
      - not run
      - 695,095
+   * - ring, current RTL, Q-only scan flops, repair after legalization
+     - placement, global route stopped after 25 minutes
+     - +0.93
+     - 0.00
+     - -0.001 (ideal clocks)
+     - 84,179 after 5 iterations
+     - not run
+     - 704,333

@@ -84,7 +84,19 @@ if {[llength $macros] == 0} {
 # UTILIZATION
 # Scan flops are counted at the area of the plain flop that synthesis mapped (the Q-only twin where
 # one exists), and cells that the resizer added are left out, so that the figure is the synthesized
-# cell area that sized the core.
+# cell area that sized the core. The resizer also changes the size of cells it keeps, so on a placed
+# database the figure is taken from the floorplan database that FLOORPLAN_DB names.
+set measured_block $block
+if {[info exists ::env(FLOORPLAN_DB)] && $::env(FLOORPLAN_DB) ne ""} {
+    if {[catch {
+        set floorplan_database [odb::dbDatabase_create]
+        odb::read_db $floorplan_database $::env(FLOORPLAN_DB)
+        set measured_block [[$floorplan_database getChip] getBlock]
+    } message]} {
+        result utilization 0 "cannot read $::env(FLOORPLAN_DB): $message"
+        set measured_block ""
+    }
+}
 set physical {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW ENDCAP ENDCAP_PRE ENDCAP_POST}
 set added_pattern {^(input|output|wire|max_length|max_cap|split|rebuffer|hold|clkbuf|clkload|load_slew|place)[0-9]+$}
 if {[catch {
@@ -92,7 +104,7 @@ if {[catch {
     set macro_area 0.0
     set added 0
     set swapped 0
-    foreach inst [$block getInsts] {
+    foreach inst [$measured_block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         if {[$master isBlock]} {
@@ -120,7 +132,8 @@ if {[catch {
         }
         set cell_area [expr {$cell_area + $area}]
     }
-    set free_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu) - $macro_area}]
+    set measured_core [$measured_block getCoreArea]
+    set free_area [expr {[$measured_core dx] * double([$measured_core dy]) / ($dbu * $dbu) - $macro_area}]
     set percent [expr {100.0 * $cell_area / $free_area}]
     set planned [expr {100.0 * [setting utilization]}]
     set ok [expr {abs($percent - $utilization_target) <= $utilization_band && abs($planned - $utilization_target) < 0.05}]
@@ -433,6 +446,25 @@ proc domain {inst} {
     return unknown
 }
 
+# The instance that drives a net, through buffers and inverters.
+proc source_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return $driver
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        set net $next
+    }
+    return ""
+}
+
 set scan_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -440,11 +472,13 @@ foreach inst [$block getInsts] {
         incr scan_flops
         set net [[$inst findITerm SCD] getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            set driven 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && ![string match *conb* [[[$iterm getInst] getMaster] getName]]} { set driven 1 }
+            # A flop's own Q on its SCD, through repair buffers, is the replacement's hold value, not a chain link.
+            set source [source_of $net]
+            set driven [expr {$source ne "" && $source ne $inst && ![string match *conb* [[$source getMaster] getName]]}]
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driven 1 }
             }
-            if {$driven || [llength [$net getBTerms]]} { incr stitched }
+            if {$driven} { incr stitched }
         }
     }
 }
