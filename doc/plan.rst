@@ -443,7 +443,8 @@ Size
 The first synthesis at LAGS = 16 gave 58,777 cells, of which 10 are macros,
 with 478,170 um2 of standard cells before scan (run ``synth``, runs/). At
 LAGS = 32 it gave 94,081 cells. LAGS = 16 comes nearer the estimate of
-38,000, so LAGS is 16. The counts per unit come from a separate hierarchical
+38,000, so LAGS is 16. The current RTL synthesizes to 62,546 cells and
+494,762 um2, with 8,990 flops (runs/placement-closure.rst). The counts per unit come from a separate hierarchical
 synthesis and add up to about 69,000, because flat synthesis shares logic
 across units.
 
@@ -488,8 +489,9 @@ Floorplan
 The outline follows from a starting utilization of 48%, the synthesized
 standard-cell area over the core less the macros' footprint, at a width to
 height ratio of about 1.4. With 478,170 um2 of cells and 2.095 mm2 of macros
-the core is 3.096 mm2, 2,080.58 x 1,487.84 um, in a die of 2,099.90 x
-1,504.16 um.
+the core was 3.096 mm2, 2,080.58 x 1,487.84 um, in a die of 2,099.90 x
+1,504.16 um. With the current netlist (494,762 um2) it is 2,092.08 x
+1,496.00 um. The outline is fixed at RTL freeze.
 
 The ring of the architecture does not fit as first drawn. Between the north
 row of averaging macros (397.5 um) with a 45 um logic strip above its write
@@ -537,9 +539,11 @@ clean (+3.89 ns against -1.82 ns) and had fewer bins over 80% density (29
 against 51), so we use the ring (runs/placement-arrangements.rst).
 
 Both arrangements are crowded. Placement starts at 68 to 71% of the area left
-free between the macros, halos and channel blockages, and ends near 82% after
+free between the macros, halos and channel blockages, and ends near 85% after
 scan replacement and repair, well above the 68% at which this kit has routed.
-Whether the 48% outline routes is decided at the first full pass.
+A global-route trial of the placed ring with the clock nets left out
+overflowed on met1 (runs/placement-closure.rst). Whether the 48% outline can
+route is decided at the first full pass.
 
 Power grid
 ----------
@@ -556,8 +560,10 @@ Scan
 ----
 
 There are at most eight chains of at most 1,000 flops, ordered by placement.
+The netlist has 8,957 scan flops, so that limit cannot hold as the RTL
+stands (a stitching trial needed chains of 1,120).
 A chain stays in one clock domain or crosses with a lockup latch, and none
 ends on a synchronizer's first stage. The reset synchronizers are bypassed
-while scan_mode is 1. Flops are replaced by their scan twins after the
-floorplan, the chains are stitched after placement, and until then scan_out
+while scan_mode is 1. Flops are replaced by their Q-only scan twins after
+the floorplan, the chains are stitched after placement, and until then scan_out
 is tied low and gated by scan_mode in the RTL.
