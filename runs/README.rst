@@ -64,3 +64,11 @@ cell area is the design area less the macros. `placement-closure.rst` records th
      - 84,179 after 5 iterations
      - not run
      - 704,333
+   * - ring, RTL of commit 85c2955, from a clean clone after CI
+     - placement (global route not run)
+     - +1.51
+     - 0.00
+     - -0.00 (ideal clocks, input paths)
+     - not run
+     - not run
+     - 699,372
