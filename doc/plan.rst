@@ -440,11 +440,11 @@ runs through all three trees and is held to 0.5 ns of skew.
 Size
 ----
 
-The first synthesis at LAGS = 16 gave 58,777 cells, of which 10 are macros,
-with 478,170 um2 of standard cells before scan (run ``synth``, runs/). At
-LAGS = 32 it gave 94,081 cells. LAGS = 16 comes nearer the estimate of
-38,000, so LAGS is 16. The current RTL synthesizes to 62,546 cells and
-494,762 um2, with 8,990 flops (runs/placement-closure.rst). The counts per unit come from a separate hierarchical
+The first synthesis at LAGS = 16 gave 59,841 cells, of which 10 are macros,
+with 483,117 um2 of standard cells before scan, and at LAGS = 32 it gave
+94,081 cells (runs/synthesis-lags.rst). LAGS = 16 comes nearer the estimate
+of 38,000, so LAGS is 16. The current RTL synthesizes to 62,633 cells with
+8,990 flops (runs/README.rst). The counts per unit come from a separate hierarchical
 synthesis and add up to about 69,000, because flat synthesis shares logic
 across units.
 
