@@ -65,10 +65,18 @@ cell area is the design area less the macros. `placement-closure.rst` records th
      - not run
      - 704,333
    * - ring, RTL of commit 85c2955, from a clean clone after CI
-     - placement (global route not run)
+     - global route, five iterations (routability-trial.rst)
      - +1.51
      - 0.00
      - -0.00 (ideal clocks, input paths)
-     - not run
+     - 83,159
      - not run
      - 699,372
+   * - ring at 40% starting utilization, scratch trial
+     - global route, five iterations (routability-trial.rst)
+     - +1.00
+     - 0.00
+     - not reported
+     - 42,229
+     - not run
+     - not reported
