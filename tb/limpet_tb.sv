@@ -989,16 +989,20 @@ module limpet_tb;
         receive_floor[1] = plan_cell_first[run];
     endtask
 
-    task automatic wait_link_words(input int position, input int words);
+    task automatic wait_record_words(input int stream, input int position, input int words);
         int waited;
 
         waited = 0;
-        while (!(receive_open == 1 && receive_position == position && receive_data >= words)) begin
+        while (!(receive_open == stream + 1 && receive_position == position && receive_data >= words)) begin
             @(posedge clk_host);
             waited++;
-            if (receive_pointer[0] > position + 1 || waited > 8 * DWELL)
-                fail($sformatf("link record %0d never reached %0d data words", position, words));
+            if (receive_pointer[stream] > position + 1 || waited > 8 * DWELL)
+                fail($sformatf("%s record %0d never reached %0d data words", stream_name(stream), position, words));
         end
+    endtask
+
+    task automatic wait_link_words(input int position, input int words);
+        wait_record_words(0, position, words);
     endtask
 
     // All expected records arrived and nothing follows them.
@@ -1324,6 +1328,20 @@ module limpet_tb;
         pass();
     endtask
 
+    // Releases rst_core_n and sets run in the first clk_cfg cycle after it, so the sweep is due in dwell 1.
+    task automatic release_core(input int run);
+        @(negedge clk_core);
+        #2.9 rst_core_n = 1'b1;
+        sweep_adc_base = plan_adc_base[run];
+        sweep_dwells = plan_dwells[run];
+        sweep_links = int'(shadow_setup[4:0]);
+        sweep_expect_dwell = 1;
+        sweep_armed = 1'b1;
+        @(posedge clk_cfg);
+        #(core_period / 2.0);
+        write_ok(CONTROL, 32'h1);
+    endtask
+
     task automatic test_reset_core();
         plan_run(0, 0, 4);
         plan_run(0, 0, 4);
@@ -1365,17 +1383,7 @@ module limpet_tb;
         allow_loss = 1'b0;
         allow_abort = 1'b0;
 
-        // set run in the first clk_cfg cycle after the release, so the sweep is due in dwell 1
-        @(negedge clk_core);
-        #2.9 rst_core_n = 1'b1;
-        sweep_adc_base = plan_adc_base[1];
-        sweep_dwells = plan_dwells[1];
-        sweep_links = int'(shadow_setup[4:0]);
-        sweep_expect_dwell = 1;
-        sweep_armed = 1'b1;
-        @(posedge clk_cfg);
-        #(core_period / 2.0);
-        write_ok(CONTROL, 32'h1);
+        release_core(1);
         check_config();
         stop_run(500);
         wait_idle(6);
@@ -1383,6 +1391,38 @@ module limpet_tb;
         if (record_state[0][2] != ABANDONED || record_state[0][3] != ABANDONED)
             fail("records of the reset sweep arrived after the reset");
         status_expect(32'h0B, 32'h0);
+
+        // reset again while a frame is in the transform and its cell records leave
+        plan_run(1, 0, 16);
+        plan_run(1, 0, 16);
+        apply_setup(1, 0);
+        start_run(2);
+        stop_run(500);
+        allow_loss = 1'b1;
+        allow_abort = 1'b1;
+        wait_record_words(1, 4, 5);
+        rst_core_n = 1'b0;
+        sweep_active = 1'b0;
+        abandon_from(3);
+        repeat (4) cfg_next();
+        write_ok(CONTROL, 32'h0);
+        wait_host(30);
+        if (receive_open != 0 || record_state[1][4] != CUT)
+            fail($sformatf("open cell record not closed by a trailer after the clk_core reset (state %0d)", record_state[1][4]));
+        if (!record_trailer[1][4][17] || !record_trailer[1][4][18])
+            fail($sformatf("trailer %h after the clk_core reset lacks the lost and aborted flags", record_trailer[1][4]));
+        allow_loss = 1'b0;
+        allow_abort = 1'b0;
+
+        // the same frame again, every cell record whole and nothing of the reset frame after it
+        release_core(3);
+        stop_run(500);
+        wait_idle(20);
+        finish_records();
+        for (int position = 5; position < 32; position++)
+            if (record_state[1][position] != ABANDONED)
+                fail($sformatf("cell record %0d of the reset frame arrived after the reset", position));
+        status_expect(32'h1B, 32'h1 << UNFILLED);
         pass();
     endtask
 
@@ -1574,6 +1614,10 @@ module limpet_tb;
             "workload", "stall": slot_case[0] = "workload";
             "stop", "partial": slot_case[0] = "partial";
             "cells": slot_case[0] = "cells";
+            "reset_core": begin
+                slot_case[0] = "short";
+                slot_case[1] = "cells";
+            end
             "damaged": begin
                 slot_case[0] = "short";
                 slot_case[1] = "damaged";
