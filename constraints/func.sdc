@@ -38,9 +38,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {sw_sel[*]}]
 
-# The SRAM address and mask pins have a 0.04 ns slew limit that no cell meets at ss. The design
-# limit of 0.5 ns is what the SRAM library gives its other inputs, and the flow holds those pins to it.
-set_max_transition 0.50 [current_design]
+# The SRAM address and mask pins have a 0.04 ns slew limit that no cell meets at ss, so sign-off holds
+# them to this design limit. The flow's run-time SRAM library keeps its own 0.5 ns default on every
+# macro input, so the macros still see 0.5 ns at most. Half the cells' own 1.5 ns limit leaves the
+# logic at 0.75 ns, because 0.5 ns everywhere added 7,900 buffers (+19% area) at placement.
+set_max_transition 0.75 [current_design]
 
 # ADC INPUTS
 set core_edge [at_mean_arrival clk_core]
@@ -70,6 +72,12 @@ set_input_delay {*}$host_edge -min 0.0 $res_inputs
 set_output_delay {*}$host_edge -max 9.0 $res_outputs
 set_output_delay {*}$host_edge -min 0.0 $res_outputs
 
+# SCAN INPUTS
+# scan_in reaches only the scan data pin of each chain's first flop, which the timer checks whatever the scan
+# enable holds. It gets the share of a clk_core period that shift mode gives it of scan_clk.
+set_input_delay {*}$core_edge -max 5.333 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+
 # RESETS
 # rst_core_n is asynchronous and enters only u_rst_core. It is bounded to one clk_core period rather
 # than cut, so that it is buffered and timed, and has no hold relation. Its synchronized output also
@@ -97,3 +105,10 @@ set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_core] -to [get_
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+
+# CONFIGURATION TO HOST
+# No functional path joins clk_cfg and clk_host. The one scan chain that crosses domains passes from a clk_cfg
+# flop to a clk_host flop through a lockup latch, and that step is bounded to a clk_host period, because the
+# timer checks the scan data pin whatever the scan enable holds.
+set_max_delay -ignore_clock_latency 20.000 -from [get_clocks clk_cfg] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_host]

@@ -261,11 +261,22 @@ set scan_twins {
     edfxtp sedfxtp_1
 }
 set flops_before 0
+set flops_excluded 0
 set area_before 0.0
 set area_after 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^sky130_fd_sc_hd__(e?df\w*)_\d+$} [$master getName] -> function]} continue
+    set excluded 0
+    foreach pattern $scan_excluded {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} {
+        incr flops_excluded
+        continue
+    }
     if {![dict exists $scan_twins $function]} {
         error "[$inst getName]: [$master getName] has no scan twin in the list"
     }
@@ -321,8 +332,8 @@ puts $report [format "core %.2f x %.2f um (%.3f mm2), ratio %.2f, least %.1f x %
 puts $report [format "die %.2f x %.2f um" $die_width $die_height]
 puts $report [format "utilization %.1f%% of the core less macros" \
     [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
-puts $report [format "scan flops %d of %d, flop area %.0f um2 before and %.0f um2 after" \
-    $flops_after $flops_before $area_before $area_after]
+puts $report [format "scan flops %d of %d, %d left out, flop area %.0f um2 before and %.0f um2 after" \
+    $flops_after [expr {$flops_before + $flops_excluded}] $flops_excluded $area_before $area_after]
 foreach inst [concat $avg $ct] {
     set box [$inst getBBox]
     puts $report [format "%-40s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
