@@ -4,6 +4,7 @@ set_thread_count $threads
 read_db $::env(CLOCK_DB)
 source flow/timing.tcl
 source flow/parasitics.tcl
+set_wire_rc -clock -layers $clock_wire_layers
 
 # PARASITICS
 # A routed database comes with one SPEF a corner, and a placed one is estimated.

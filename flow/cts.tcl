@@ -1,9 +1,10 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/4_place.odb
+read_db $build/4_scan.odb
 source flow/timing.tcl
 source flow/parasitics.tcl
+set_wire_rc -clock -layers $clock_wire_layers
 read_sdc $::env(SDC)
 
 set reports $build/5_cts
@@ -76,7 +77,7 @@ proc buffer_chain {net loads points prefix cell} {
     foreach point $points {
         incr index
         set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-        set out [odb::dbNet_create $block ${prefix}_$index]
+        set out [odb::dbNet_create $block ${prefix}_${index}_out]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $out
@@ -159,18 +160,60 @@ foreach mux $muxes {
 close $trunk_report
 
 # UNGATED BRANCH
-# The ungated sinks move to a buffer of their own, so that the root net carries only the five gates and that buffer.
+# The ungated flops and the ungated macro clock pins move to two buffers of their own, so that the root net carries
+# only the five gates and those buffers.
 set root_net [[$mux_core findITerm X] getNet]
-set ungated {}
+set ungated_flops {}
+set ungated_macros {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [lsearch -exact $gates [$iterm getInst]] >= 0} continue
-    lappend ungated $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend ungated_macros $iterm
+    } else {
+        lappend ungated_flops $iterm
+    }
 }
 set location [inst_location $mux_core]
 set hub_above [list [lindex $location 0] [expr {[lindex $location 1] + 2 * $row_height}]]
-set branch_nets [list [buffer_chain $root_net $ungated [list $hub_above] clk_core_free $trunk_buffer]]
-foreach inst [concat $gates [list $mux_cfg $mux_host]] {
-    lappend branch_nets [[$inst findITerm [expr {$inst in $gates ? "GCLK" : "X"}]] getNet]
+set branch_nets {}
+set clock_of {}
+foreach loads [list $ungated_flops $ungated_macros] prefix {clk_core_free clk_core_memory} {
+    set net [buffer_chain $root_net $loads [list $hub_above] $prefix $trunk_buffer]
+    lappend branch_nets $net
+    dict set clock_of [$net getName] clk_core
+}
+foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    lappend branch_nets $net
+    dict set clock_of [$net getName] clk_core
+}
+foreach inst [list $mux_cfg $mux_host] clock {clk_cfg clk_host} {
+    set net [[$inst findITerm X] getNet]
+    lappend branch_nets $net
+    dict set clock_of [$net getName] $clock
+}
+
+# GATED MACROS
+# Where a branch has macros or buffers among its flops, the tree builder gives them a short tree of their own and
+# puts an extra buffer in front of the flops, which left the corner-turn macros 1.9 ns ahead of the Doppler flops.
+# Macro clock pins behind a gate move to a buffer of their own beside the gate instead. That buffer hangs on the
+# root net while the trees are built, and is moved behind its gate afterwards.
+set gated_macros {}
+foreach inst $gates {
+    set macros {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros $iterm
+        }
+    }
+    if {[llength $macros] == 0} continue
+    set location [inst_location $inst]
+    set below [list [lindex $location 0] [expr {[lindex $location 1] - $row_height}]]
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set net [buffer_chain $root_net $macros [list $below] [$gate_net getName]_memory $trunk_buffer]
+    dict set gated_macros [$net getName] $gate_net
+    lappend branch_nets $net
+    dict set clock_of [$net getName] clk_core
 }
 
 # LEGALIZE TRUNK
@@ -184,30 +227,313 @@ foreach inst [$block getInsts] {
     }
 }
 
+# LOCKED HUB
+# The tree builder moves the driver of a tree towards the middle of its sinks, a clock gate up to 1 mm out of the
+# hub, and the root mux then drives that wire. The hub and its buffers are locked for the tree.
+foreach net $branch_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setPlacementStatus LOCKED
+        }
+    }
+}
+$mux_core setPlacementStatus LOCKED
+
 # TREES
 # Only the branch nets are listed, so that the trunks and the hub are not buffered again and every gate gets a
-# tree of its own.
+# tree of its own. Leaf clusters of about 50 flops keep the large trees to two levels below their root buffer,
+# where the default clusters of 10 to 20 flops within 50 um gave four or five. Dummy loads are left out, since
+# the tree builder stops on them here (CTS-0118, no physical master for inv_16).
 estimate_parasitics -placement
 set names [lmap net $branch_nets {$net getName}]
-clock_tree_synthesis -clk_nets $names -root_buf $trunk_buffer -buf_list $cts_buffers {*}$cts_options \
-    -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+clock_tree_synthesis -clk_nets $names -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -dont_use_dummy_load -apply_ndr none
 
-# MATCHED GATE LOADS
-# The tree builder puts each tree's first buffer, and the ungated buffer, at the middle of its sinks. They are
-# brought back beside their drivers in the hub, so that every gate drives one buffer a few microns away.
-set ungated_buffer [find_inst clk_core_free_1]
-$ungated_buffer setPlacementStatus PLACED
-$ungated_buffer setLocation {*}[lmap value $hub_above {expr {round($value * $dbu)}}]
-foreach gate $gates {
-    set location [inst_location $gate]
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        [$iterm getInst] setLocation [expr {round([lindex $location 0] * $dbu)}] \
+dict for {name gate_net} $gated_macros {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $gate_net
+}
+
+# ROOT BUFFERS
+# The tree builder puts each tree's first buffer at the middle of its sinks. It is brought back below its driver
+# in the hub, so that every gate drives one buffer a few microns away.
+foreach net $branch_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set location [inst_location [$iterm getInst]]
+        } elseif {[[$iterm getInst] getPlacementStatus] ne "LOCKED"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    foreach inst $loads {
+        $inst setLocation [expr {round([lindex $location 0] * $dbu)}] \
             [expr {round(([lindex $location 1] - $row_height) * $dbu)}]
     }
 }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+}
+
+# tree nets of each branch, through the clock buffers
+proc tree_nets {net} {
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match *__clkbuf_* [[$inst getMaster] getName]]} continue
+            set out [$inst findITerm X]
+            if {[$out getNet] ne "NULL"} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# SPLIT WIDE NODES
+# The last level of each H-tree drives up to 20 leaf buffers spread over a quarter of the die, about 0.5 pF at
+# 0.75 ns and 0.8 ns slew. Such a node is halved along the longer side of its loads until no buffer drives more
+# than node_fanout of them, each part driven by a copy of the buffer at its middle.
+proc split_node {node report} {
+    global node_fanout dbu
+    set block [ord::get_db_block]
+    set driver ""
+    set loads {}
+    foreach iterm [$node getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $node_fanout || [llength $loads] != [llength [$node getITerms]] - 1} return
+    set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set groups [list [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 0}] \
+        [lmap pair [lrange $ordered $half end] {lindex $pair 0}]]
+    set master [$driver getMaster]
+    set twin [odb::dbInst_create $block $master [$driver getName]_[incr ::split_count]]
+    set twin_net [odb::dbNet_create $block [$node getName]_$::split_count]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm [lindex $groups 1] {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    foreach inst [list $driver $twin] group $groups {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [inst_location [$iterm getInst]] ix iy
+            set x [expr {$x + $ix / [llength $group]}]
+            set y [expr {$y + $iy / [llength $group]}]
+        }
+        $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+            [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+        $inst setPlacementStatus PLACED
+        puts $report [format "%-36s %2d loads at %7.1f %7.1f" [[[$inst findITerm X] getNet] getName] [llength $group] $x $y]
+    }
+    split_node $node $report
+    split_node $twin_net $report
+}
+
+set split_count 0
+set split_report [open $reports/split.rpt w]
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {[string match *__clkbuf_* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ni $branch_nets} {
+            split_node $node $split_report
+        }
+    }
+}
+close $split_report
 detailed_placement -max_displacement $reach
 write_db $reports/trees.odb
+
+# BRANCH BALANCE
+# The tree builder balances each branch on its own. Every branch, clk_cfg and clk_host included, is measured at ss
+# and gets clock buffers in front of its root buffer until its latest sink comes within a step of the latest
+# clk_core sink. A round times the whole block, so the first buffer measures the step and a second round adds
+# the rest.
+set_propagated_clock [all_clocks]
+
+proc time_block {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+proc late_arrival {pin clock} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> corner name] && $corner eq "ss" && $name eq $clock} {
+            set time [expr {[$path arrival] * 1e9}]
+            if {$found eq "" || $time > $found} {
+                set found $time
+            }
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# the input pin of a branch's root buffer
+proc root_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ne "LOCKED"} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+
+# {branch net time} for every flop and macro clock pin, late at ss
+proc sink_arrivals {} {
+    global branch_of clock_of
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match *dlclkp* [[[$pin instance] cell] name]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $branch_of [[$iterm getNet] getName]]} continue
+        set branch [dict get $branch_of [[$iterm getNet] getName]]
+        set time [late_arrival $pin [dict get $clock_of $branch]]
+        if {$time ne ""} {
+            lappend found [list $branch [$iterm getNet] $time]
+        }
+    }
+    return $found
+}
+
+set branch_of {}
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        dict set branch_of [$node getName] [$net getName]
+    }
+}
+time_block
+set arrivals {}
+set core_latest 0.0
+foreach sink [sink_arrivals] {
+    lassign $sink branch net time
+    dict lappend arrivals $branch $time
+    if {[dict get $clock_of $branch] eq "clk_core"} {
+        set core_latest [expr {max($core_latest, $time)}]
+    }
+}
+
+set shift {}
+set root {}
+set start {}
+set added {}
+foreach net $branch_nets {
+    set branch [$net getName]
+    set times [dict get $arrivals $branch]
+    dict set shift $branch [expr {$core_latest - [tcl::mathfunc::max {*}$times]}]
+    dict set root $branch [get_full_name [root_input $net]]
+    dict set start $branch [late_arrival [root_input $net] [dict get $clock_of $branch]]
+    dict set added $branch 0
+}
+
+# one buffer where wanted, then the measured number of steps
+foreach round {1 2} {
+    set changed 0
+    foreach net $branch_nets {
+        set branch [$net getName]
+        set pin [get_pins [dict get $root $branch]]
+        set gained [expr {[late_arrival $pin [dict get $clock_of $branch]] - [dict get $start $branch]}]
+        set missing [expr {[dict get $shift $branch] - $gained}]
+        if {$round == 1} {
+            set count [expr {$missing > $pad_minimum ? 1 : 0}]
+        } elseif {[dict get $added $branch] > 0} {
+            set count [expr {int(floor($missing / ($gained / [dict get $added $branch])))}]
+        } else {
+            set count 0
+        }
+        if {$count <= 0} continue
+        set input [sta::sta_to_db_pin $pin]
+        set points [lrepeat $count [inst_location [$input getInst]]]
+        set index [dict get $added $branch]
+        buffer_chain [$input getNet] [list $input] $points ${branch}_pad_[expr {$index + 1}] $pad_buffer
+        dict set added $branch [expr {$index + $count}]
+        set changed 1
+    }
+    if {$changed} {
+        time_block
+    }
+}
+
+set balance_report [open $reports/balance.rpt w]
+foreach net $branch_nets {
+    set branch [$net getName]
+    set times [dict get $arrivals $branch]
+    set gained [expr {[late_arrival [get_pins [dict get $root $branch]] [dict get $clock_of $branch]] - [dict get $start $branch]}]
+    puts $balance_report [format "%-24s %4d sinks, min %.3f mean %.3f max %.3f, wanted %+.3f, %d buffers for %+.3f" \
+        $branch [llength $times] [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times] [dict get $shift $branch] [dict get $added $branch] $gained]
+}
+close $balance_report
+
+# LEAF BALANCE
+# Leaves of one tree still differ by up to 0.8 ns, since the clusters hold from 12 to 50 flops and no dummy loads
+# even them out. Every leaf buffer whose latest sink is early by a step or more gets
+# that many buffers in front of it, in two rounds, so that the leaves of all three clocks end near the latest
+# clk_core sink.
+set steps {}
+dict for {branch count} $added {
+    if {$count > 0} {
+        lappend steps [expr {([late_arrival [get_pins [dict get $root $branch]] [dict get $clock_of $branch]] \
+            - [dict get $start $branch]) / $count}]
+    }
+}
+set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+set leaf_pads 0
+foreach round {1 2} {
+    set leaves {}
+    set core_latest 0.0
+    foreach sink [sink_arrivals] {
+        lassign $sink branch net time
+        if {[dict get $clock_of $branch] eq "clk_core"} {
+            set core_latest [expr {max($core_latest, $time)}]
+        }
+        set driver [driver_of $net]
+        if {[string match *__clkbuf_* [[$driver getMaster] getName]] && [$driver getPlacementStatus] ne "LOCKED"} {
+            dict set leaves [$driver getName] [expr {[dict exists $leaves [$driver getName]] ? \
+                max([dict get $leaves [$driver getName]], $time) : $time}]
+        }
+    }
+    dict for {name latest} $leaves {
+        set count [expr {int(floor(($core_latest - $latest) / $step))}]
+        if {$count <= 0} continue
+        set input [[$block findInst $name] findITerm A]
+        buffer_chain [$input getNet] [list $input] [lrepeat $count [inst_location [$input getInst]]] \
+            ${name}_pad_$round $pad_buffer
+        incr leaf_pads $count
+    }
+    time_block
+}
+set balance_report [open $reports/balance.rpt a]
+puts $balance_report [format "%d leaf buffers, %d buffers added in front of them at %.3f ns a step" \
+    [dict size $leaves] $leaf_pads $step]
+close $balance_report
+detailed_placement -max_displacement $reach
 
 # TIMING REPAIR
 # The SDC is read again with the tree in place, so that port budgets count from the mean arrival.
@@ -223,6 +549,8 @@ detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement -verbose
 
+write_db $build/5_cts.odb
+
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max > $reports/slack.rpt
@@ -231,7 +559,9 @@ report_worst_slack -min >> $reports/slack.rpt
 report_tns -min >> $reports/slack.rpt
 report_clock_latency -scenes ss > $reports/latency.rpt
 report_clock_latency -scenes ff >> $reports/latency.rpt
-report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports/setup_ss_ends.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_ff_ends.rpt
-
-write_db $build/5_cts.odb
+sta::redirect_file_begin $reports/setup_ss_ends.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end
+sta::redirect_file_end
+sta::redirect_file_begin $reports/hold_ff_ends.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end
+sta::redirect_file_end
