@@ -4,14 +4,16 @@ ARRANGEMENT ?= ring
 RTL ?= $(filter-out rtl/limpet.sv,$(wildcard rtl/*.sv)) rtl/limpet.sv
 SDC ?= constraints/func.sdc
 CELL_AREA ?=
+UTILIZATION ?=
 THREADS ?= 8
 
 # OpenROAD reads its script a command at a time, so a script edited during a run breaks that run.
 OPENROAD ?= openroad -no_init -exit -threads $(THREADS)
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 
-export BUILD LAGS ARRANGEMENT SDC CELL_AREA THREADS PDK_ROOT
+export FLOW_HOME BUILD LAGS ARRANGEMENT SDC CELL_AREA UTILIZATION THREADS PDK_ROOT
 export NETLIST = $(BUILD)/1_synth.v
 export RTL_FILES = $(RTL)
 
@@ -23,10 +25,10 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn gpl place groute-trial ci-place ci clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute final gds views power-sources signoff ci-place ci clean FORCE
 FORCE:
 
-all: groute-trial
+all: gds views
 
 # KIT VIEWS
 kit: $(BUILD)/stamp/kit
@@ -47,7 +49,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamp/synth $(BUILD)/kit/.done
 # FLOORPLAN, PINS, TAPS AND SCAN FLOPS
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/stamp/floorplan: flow/floorplan.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/synth FORCE
-	$(call stamp,$(ARRANGEMENT) $(CELL_AREA) $(SDC))
+	$(call stamp,$(ARRANGEMENT) $(CELL_AREA) $(UTILIZATION) $(SDC))
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamp/floorplan $(BUILD)/1_synth.v
 	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
 	cat $(BUILD)/2_floorplan.rpt
@@ -75,12 +77,91 @@ $(BUILD)/4_place.odb: $(BUILD)/stamp/place $(BUILD)/4_1_gpl.odb
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/4_place.def $(BUILD)/4_place.png
 	cat $(BUILD)/4_place/clock_groups.rpt $(BUILD)/4_place/density.rpt
 
-# GLOBAL ROUTE TRIAL
-groute-trial: $(BUILD)/5_groute.odb
-$(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(BUILD)/stamp/place FORCE
+# SCAN CHAINS
+scan: $(BUILD)/4_scan.odb
+$(BUILD)/stamp/scan: flow/scan_stitch.tcl flow/settings.tcl $(BUILD)/stamp/place FORCE
+	$(call stamp,scan)
+$(BUILD)/4_scan.odb: $(BUILD)/stamp/scan $(BUILD)/4_place.odb
+	$(OPENROAD) -log $(BUILD)/4_scan.log flow/scan_stitch.tcl
+
+# CLOCK TRUNK, TREES AND REPAIR
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/stamp/cts: flow/cts.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/scan FORCE
+	$(call stamp,cts)
+$(BUILD)/5_cts.odb: $(BUILD)/stamp/cts $(BUILD)/4_scan.odb
+	$(OPENROAD) -log $(BUILD)/5_cts.log flow/cts.tcl
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+groute: $(BUILD)/5_1_groute.odb
+$(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/cts FORCE
 	$(call stamp,groute)
-$(BUILD)/5_groute.odb: $(BUILD)/stamp/groute $(BUILD)/4_place.odb
-	$(OPENROAD) -log $(BUILD)/5_groute.log flow/groute.tcl
+$(BUILD)/5_1_groute.odb: $(BUILD)/stamp/groute $(BUILD)/5_cts.odb
+	$(OPENROAD) -log $(BUILD)/5_1_groute.log flow/groute.tcl
+
+# DETAILED ROUTE
+droute: $(BUILD)/5_2_droute.odb
+$(BUILD)/stamp/droute: flow/droute.tcl flow/settings.tcl $(BUILD)/stamp/groute FORCE
+	$(call stamp,droute)
+$(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
+	$(OPENROAD) -log $(BUILD)/5_2_droute.log flow/droute.tcl
+
+# FILL, FINAL DATABASE AND NETLIST
+final: $(BUILD)/6_final.odb
+$(BUILD)/stamp/final: flow/final.tcl flow/settings.tcl $(BUILD)/stamp/droute FORCE
+	$(call stamp,final)
+$(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_2_droute.odb
+	$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
+
+# GDS
+# KLayout finds the LEFs through its technology file, so a run-time copy names them by absolute path.
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+STREAM_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(abspath $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>),' \
+		$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt >$(BUILD)/stream.lyt
+	klayout -zz -rd design_name=limpet -rd in_def=$(BUILD)/6_final.def -rd in_files="$(CELL_GDS) $(SRAM_GDS)" \
+		-rd seal_file="" -rd out_file=$(BUILD)/6_final_new.gds -rd tech_file=$(BUILD)/stream.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >$(BUILD)/6_gds.log 2>&1 || (tail -20 $(BUILD)/6_gds.log; exit 1)
+	! grep -q 'ERROR' $(BUILD)/6_gds.log
+	mv -f $(BUILD)/6_final_new.gds $@
+
+# HAND-OFF VIEWS
+views: $(BUILD)/views/limpet_ss.lib $(BUILD)/views/limpet_ff.lib
+$(BUILD)/views/limpet_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+
+# POWER SOURCES FOR SIGN-OFF
+# signoff/limpet.power.toml is generated from the grid's feed points and committed, because sign-off reads it.
+power-sources: $(BUILD)/3_pdn.odb
+	$(PYTHON_EXE) flow/power_sources.py $(BUILD)/power_sources.txt signoff/limpet.power.toml
+
+# SIGN-OFF
+# Every step runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_OUT = build/signoff/limpet
+SIGNOFF_ARGS ?=
+
+signoff: gds views
+	@status=0; \
+	$(PYTHON_EXE) flow/power_sources.py $(BUILD)/power_sources.txt $(BUILD)/limpet.power.toml && \
+		cmp $(BUILD)/limpet.power.toml signoff/limpet.power.toml || { echo "FAIL: power sources differ from the grid"; status=1; }; \
+	signoff run -j $(THREADS) signoff/limpet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	bash tests/scan_shift/run.sh $(BUILD)/6_final.v $(BUILD)/4_scan/chains.txt || status=1; \
+	bash tests/reset_x/run.sh || status=1; \
+	bash tests/gating/run.sh || status=1; \
+	for mode in func shift; do \
+		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(BUILD)/views/limpet_ss.spef SPEF_FF=$(BUILD)/views/limpet_ff.spef \
+			$(OPENROAD) -log $(BUILD)/clock_report_$$mode.log flow/clock_report.tcl || status=1; \
+	done; \
+	UTILIZATION_DB=$(BUILD)/6_final.odb NETLIST=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/utilization.log \
+		tests/utilization/check.tcl || status=1; \
+	exit $$status
 
 # CI
 # CI stops at global placement, which is enough to hold the constraints, macros, supplies and scan to their rules.

@@ -1,10 +1,16 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/4_place.odb
+read_db $build/5_cts.odb
 source flow/timing.tcl
 source flow/parasitics.tcl
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_dont_use $dont_use
+
+set reports $build/5_groute
+file mkdir $reports
+file delete -force $reports/congestion.rpt
 
 # ROUTING LAYERS
 # Capacity is cut here and not before placement, because the placer reads the same adjustments and inflates cells.
@@ -12,27 +18,47 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
-# The clock nets have no tree yet, and routed as ordinary nets they would add congestion that the tree will not have.
-# Every net over 100 pins is a clock net (signal nets stop near 60 after repair), so the limit leaves out those.
-set reports $build/5_groute
-file mkdir $reports
-set skip_fanout 100
-set skipped [open $reports/skipped_nets.rpt w]
-foreach net [[ord::get_db_block] getNets] {
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {[$net getSigType] eq "SIGNAL" && $pins > $skip_fanout} {
-        puts $skipped [format "%-24s %5d pins" [$net getName] $pins]
-    }
-}
-close $skipped
-global_route -allow_congestion -verbose -skip_large_fanout_nets $skip_fanout -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/congestion.rpt
+write_db $build/5_1_groute_first.odb
 
-# TIMING ON ROUTE ESTIMATES
+# The router writes the congestion report only when overflow is left, and detailed routing must not start then.
+if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+    error "global route ends with overflow, see $reports/congestion.rpt"
+}
+
+# TIMING REPAIR ON ROUTE ESTIMATES
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_before_repair.rpt
+report_worst_slack -min >> $reports/slack_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_route
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# ANTENNAS
+# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too.
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/antenna.rpt
+
+# REPORTS
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack.rpt
-report_tns >> $reports/slack.rpt
+report_tns -max >> $reports/slack.rpt
+report_worst_slack -min >> $reports/slack.rpt
+report_tns -min >> $reports/slack.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports/setup_ss_ends.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_ff_ends.rpt
+sta::redirect_file_begin $reports/area.rpt
+report_design_area
+sta::redirect_file_end
 
-write_db $build/5_groute.odb
+global_connect
+write_db $build/5_1_groute.odb

@@ -31,7 +31,13 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set abc_delay_ps 12000    ;# clk_core less uncertainty, scan mux and OCV
 
 # FLOORPLAN
-set utilization 0.48
+# The specification's 48% fills 80% of the free area between the macros at placement, and at 40% global routing
+# still overflows where nets cross the macros to reach the channels, so the outline is set by 30%
+# (runs/routability-trial.rst).
+set utilization 0.30
+if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne ""} {
+    set utilization $::env(UTILIZATION)
+}
 set aspect_ratio 1.4
 set arrangement [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : "ring"}]
 set face_channel 45.0     ;# logic strip in front of a macro face that looks at the core edge
@@ -89,7 +95,34 @@ set global_padding 1      ;# sites right of each cell in global placement, kept 
 set scan_chains 8
 set scan_length 1000
 
+# The result FIFO's storage is written and read only through its own ports, whose logic is on the chains.
+# It stays out of scan so that the other flops fit eight chains of 1,000.
+set scan_excluded {u_out.u_fifo.memory*}
+
+# CLOCK TREE
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 500.0
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cluster_size 50           ;# flops a leaf buffer
+set cluster_diameter 300.0
+set pad_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_wire_layers {met3 met4}
+set hold_margin 0.1
+set node_fanout 6             ;# leaf buffers on one H-tree node
+set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
+
 # GLOBAL ROUTE
 set routing_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 50
+set hold_margin_route 0.05
+set antenna_margin 30
+
+# DETAILED ROUTE
+set droute_iterations 64
+
+# FILL AND VIEWS
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

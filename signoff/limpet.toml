@@ -1,4 +1,4 @@
-include = "signoff/limpet.limits.toml"
+include = ["signoff/limpet.limits.toml", "signoff/limpet.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -19,15 +19,23 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets, and the SDC holds them to the design limit of 0.5 ns"
+reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets. The SDC holds them to the design limit of 0.75 ns, and the flow holds every macro input to the 0.5 ns default of its run-time SRAM view"
+
+# scan_in reaches only the scan data pin of each chain's first flop, which is timed in func mode too
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.333]
 
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }
@@ -66,3 +74,13 @@ reason = "Gray read pointer and the host side's closed flag, into the ungated cl
 scheme = "qualified"
 from = ["u_out.u_fifo.memory"]
 reason = "FIFO words, read on clk_host only at entries that the synchronized write pointer shows as written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where the one crossing chain passes from clk_core to clk_cfg and from clk_cfg to clk_host"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"

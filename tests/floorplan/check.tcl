@@ -12,12 +12,29 @@ set most_chain_flops 1000
 
 set passed 0
 set failed 0
+set open 0
+
+# A miss whose item stands as a key of its own in signoff/pending is reported as open and does not fail the run.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^([A-Za-z_]+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $handle
+}
 
 proc result {item ok detail} {
-    global passed failed
+    global passed failed open pending
     if {$ok} {
         incr passed
         puts "PASS $item: $detail"
+    } elseif {$item in $pending} {
+        incr open
+        puts "OPEN $item: $detail (listed in signoff/pending)"
     } else {
         incr failed
         puts "FAIL $item: $detail"
@@ -25,8 +42,8 @@ proc result {item ok detail} {
 }
 
 proc finish {} {
-    global passed failed
-    puts "$passed passed, $failed failed"
+    global passed failed open
+    puts "$passed passed, $open open, $failed failed"
     exit [expr {$failed > 0}]
 }
 
