@@ -486,12 +486,20 @@ against about 6,500 planned.
 Floorplan
 ---------
 
-The outline follows from a starting utilization of 48%, the synthesized
-standard-cell area over the core less the macros' footprint, at a width to
-height ratio of about 1.4. With 478,170 um2 of cells and 2.095 mm2 of macros
-the core was 3.096 mm2, 2,080.58 x 1,487.84 um, in a die of 2,099.90 x
-1,504.16 um. With the current netlist (494,762 um2) it is 2,092.08 x
-1,496.00 um. The outline is fixed at RTL freeze.
+The specification's outline follows from a starting utilization of 48%, the
+synthesized standard-cell area over the core less the macros' footprint, at
+a width to height ratio of about 1.4. With 493,192 um2 of cells and
+2.095 mm2 of macros that core is 2,091.16 x 1,496.00 um. It does not route.
+Placement fills about 80% of the free area between the macros, and even at
+40% a full global route ends with 51,438 overflows, most of them nets that
+cross the macros because the channels between them are full
+(runs/routability-trial.rst). The macros block met1 to met3 and most of met4,
+and the north row spans the core from edge to edge, so every channel width
+follows the core width.
+
+The outline is therefore fixed at a starting utilization of 30%: a core of
+2,288.04 x 1,634.72 um (3.740 mm2) in a die of 2,307.36 x 1,651.04 um
+(3,809,544 um2). The 48% target stays open in the pending list.
 
 The ring of the architecture does not fit as first drawn. Between the north
 row of averaging macros (397.5 um) with a 45 um logic strip above its write
@@ -538,12 +546,10 @@ clk_core endpoints at placement against 1,122 for the rows, kept clk_host
 clean (+3.89 ns against -1.82 ns) and had fewer bins over 80% density (29
 against 51), so we use the ring (runs/placement-arrangements.rst).
 
-Both arrangements are crowded. Placement starts at 68 to 71% of the area left
-free between the macros, halos and channel blockages, and ends near 85% after
-scan replacement and repair, well above the 68% at which this kit has routed.
-A global-route trial of the placed ring with the clock nets left out
-overflowed on met1 (runs/placement-closure.rst). Whether the 48% outline can
-route is decided at the first full pass.
+At 48% both arrangements were crowded. Placement started at 68 to 71% of the
+area left free between the macros, halos and channel blockages, and ended
+near 85% after scan replacement and repair, well above the 68% at which this
+kit has routed.
 
 Power grid
 ----------
@@ -559,11 +565,17 @@ each corner-turn macro added to the simulated power.
 Scan
 ----
 
-There are at most eight chains of at most 1,000 flops, ordered by placement.
-The netlist has 8,957 scan flops, so that limit cannot hold as the RTL
-stands (a stitching trial needed chains of 1,120).
-A chain stays in one clock domain or crosses with a lockup latch, and none
-ends on a synchronizer's first stage. The reset synchronizers are bypassed
-while scan_mode is 1. Flops are replaced by their Q-only scan twins after
-the floorplan, the chains are stitched after placement, and until then scan_out
+There are eight chains of at most 1,000 flops, ordered by placement. A chain
+stays in one clock domain or crosses with a lockup latch, and none ends on a
+synchronizer's first stage. The reset synchronizers are bypassed while
+scan_mode is 1. Flops are replaced by their Q-only scan twins after the
+floorplan, the chains are stitched after placement, and until then scan_out
 is tied low and gated by scan_mode in the RTL.
+
+The netlist has 8,990 flops, and eight chains of 1,000 cannot hold them all.
+The result FIFO's storage (32 words of 33 bits, 1,056 flops) therefore stays
+out of scan. It is written and read only through the FIFO's pointers and
+word registers, which are on the chains, so its faults are tested through the
+FIFO's function and not by shift. The other 7,934 flops make seven clk_core
+chains of 992 and one chain of 990 that runs from clk_core into clk_cfg and
+clk_host through two lockup latches (flow/scan_stitch.tcl, chains.rpt).

@@ -49,3 +49,55 @@ against 519,609 tracks), so the cure is area between the macros, not
 placement settings. The next step is a full global route at 40% and between,
 to find the least utilization that routes. Until then the 48% target stands
 in signoff/pending (routability) with these figures.
+
+Slew limit and a full global route at 40%
+-----------------------------------------
+
+At 0.5 ns the design-wide slew limit made timing-driven placement repair
+6,804 slew and 270 capacitance violations and add 7,924 buffers (+19.2% of
+cell area). The SRAM inputs keep the 0.5 ns default of their run-time
+library, so the SDC limit now holds the logic to 0.75 ns, half the cells'
+own limit. Both outlines were placed again from synthesis with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 48%, 0.75 ns
+     - 40%, 0.75 ns
+   * - placement repair (timing-driven global placement)
+     - +9.2%, 644,481 um2
+     - +8.9%, 642,349 um2
+   * - cell area over the free area (GPL-1004)
+     - 0.74 before repair, about 0.80 after
+     - 0.54 before repair, about 0.59 after
+   * - peak density in 100 um bins, bins over 80%
+     - 0.86, 14
+     - 0.70, 0
+   * - WNS clk_core / clk_host / clk_cfg (ns)
+     - +1.55 / +2.48 / +5.60
+     - +1.52 / +4.52 / +6.03
+
+The 40% placement then went through a full global route (50 overflow
+iterations, clock nets left out, 4 threads, 38 minutes). It did not
+converge::
+
+    met1            175101        154123           88.02%            11 /  1 / 19390
+    met2            216807        196561           90.66%             2 / 10 / 20961
+    met3            231546        152655           65.93%            11 /  1 / 7184
+    met4            152505         78678           51.59%             1 /  5 / 3903
+    Total           775959        582017           75.01%            25 / 17 / 51438
+
+Average use is 75%, so the shortage is local. Of the overflow that the
+congestion report lists (20,000 entries), 79% lies inside macro outlines in
+routing cells of zero capacity, and 13,326 of those units lie more than
+50 um inside a macro. The macros block met1 to met3 and most of met4, so
+these are nets that found no room in the channels and crossed the macros.
+The north row spans the core edge to edge with three gaps of 80 um, and
+every write-face pin of set 0 and every net to the north strip passes them.
+The centre stack (avg_mem[7] over avg_mem[4]) and ct_mem[0] carry the most
+crossings. The cure is wider channels, which a smaller utilization gives
+every gap at once. At 30% the core grows to about 2,288 x 1,634 um and the
+north-row gaps to 123 um, which the first full pass uses. The 48% target
+and the outline stand in signoff/pending (utilization).
+
