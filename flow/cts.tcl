@@ -111,9 +111,13 @@ proc trunk_points {from to} {
 }
 
 # CLOCK HUB
+# The root muxes are taken up to mux2_8, which passes the clock 0.08 ns sooner at ss into the gates' load.
 set mux_core [find_inst u_mux_core*u_mux]
 set mux_cfg [find_inst u_mux_cfg*u_mux]
 set mux_host [find_inst u_mux_host*u_mux]
+foreach mux [list $mux_core $mux_cfg $mux_host] {
+    $mux swapMaster [[ord::get_db] findMaster $root_mux]
+}
 set gates {}
 foreach region {avg corr cal dop out} {
     lappend gates [find_inst u_gate_${region}*u_gate]
@@ -293,8 +297,8 @@ proc tree_nets {net} {
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match *__clkbuf_* [[$inst getMaster] getName]]} continue
-            set out [$inst findITerm X]
+            if {![string match *__clk*_* [[$inst getMaster] getName]]} continue
+            set out [$inst findITerm [expr {[string match *__clkinv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
             if {[$out getNet] ne "NULL"} {
                 lappend pending [$out getNet]
             }
@@ -306,7 +310,8 @@ proc tree_nets {net} {
 # SPLIT WIDE NODES
 # The last level of each H-tree drives up to 20 leaf buffers spread over a quarter of the die, about 0.5 pF at
 # 0.75 ns and 0.8 ns slew. Such a node is halved along the longer side of its loads until no buffer drives more
-# than node_fanout of them, each part driven by a copy of the buffer at its middle.
+# than node_fanout of them, each part driven by a copy of the buffer at its middle. Nodes are visited from the
+# leaves up, so that a root sees the copies below it. Copies of a root stay below its gate.
 proc split_node {node report} {
     global node_fanout dbu
     set block [ord::get_db_block]
@@ -337,6 +342,8 @@ proc split_node {node report} {
         $iterm disconnect
         $iterm connect $twin_net
     }
+    set at_root [expr {[[$driver findITerm A] getNet] in $::branch_nets}]
+    lassign [inst_location $driver] root_x root_y
     foreach inst [list $driver $twin] group $groups {
         set x 0.0
         set y 0.0
@@ -344,6 +351,10 @@ proc split_node {node report} {
             lassign [inst_location [$iterm getInst]] ix iy
             set x [expr {$x + $ix / [llength $group]}]
             set y [expr {$y + $iy / [llength $group]}]
+        }
+        if {$at_root} {
+            set x $root_x
+            set y $root_y
         }
         $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
             [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
@@ -357,9 +368,9 @@ proc split_node {node report} {
 set split_count 0
 set split_report [open $reports/split.rpt w]
 foreach net $branch_nets {
-    foreach node [tree_nets $net] {
+    foreach node [lreverse [tree_nets $net]] {
         set driver [driver_of $node]
-        if {[string match *__clkbuf_* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ni $branch_nets} {
+        if {[string match *__clkbuf_* [[$driver getMaster] getName]] && [$driver getPlacementStatus] ne "LOCKED"} {
             split_node $node $split_report
         }
     }
@@ -368,10 +379,164 @@ close $split_report
 detailed_placement -max_displacement $reach
 write_db $reports/trees.odb
 
+# INVERTER PAIRS
+# At ss a clkbuf_16 takes 0.37 to 0.58 ns a level here, most of it inside the cell, and a clkinv_16 about half that
+# at the same load. A tree buffer that drives only buffers, at most pair_fanout of them, becomes an inverter
+# together with all its loads, so that every sink still sees an even number of inversions. Leaf buffers with
+# flops stay buffers unless their parent is inverted.
+proc replace_master {inst cell} {
+    global dbu
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    lassign [inst_location $inst] x y
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+        [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc buffer_loads {inst} {
+    set loads {}
+    set sinks 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match *__clkbuf_* [[$load getMaster] getName]] && [$load getPlacementStatus] ne "LOCKED"} {
+            lappend loads $load
+        } else {
+            incr sinks
+        }
+    }
+    return [list $loads $sinks]
+}
+
+proc pair_inverters {inst siblings} {
+    global pair_fanout pair_inverter
+    lassign [buffer_loads $inst] loads sinks
+    if {$sinks > 0 || [llength $loads] == 0 || [llength $loads] > $pair_fanout || $siblings > $pair_fanout - 1} {
+        foreach load $loads {
+            pair_inverters $load [llength $loads]
+        }
+        return 0
+    }
+    set below {}
+    foreach load $loads {
+        set grandchildren [lindex [buffer_loads $load] 0]
+        foreach grandchild $grandchildren {
+            lappend below $grandchild [llength $grandchildren]
+        }
+    }
+    set count [expr {[llength $loads] + 1}]
+    foreach cell [concat [list $inst] $loads] {
+        replace_master $cell $pair_inverter
+    }
+    foreach {load siblings} $below {
+        incr count [pair_inverters $load $siblings]
+    }
+    return $count
+}
+
+set inverted 0
+foreach net $branch_nets {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match *__clkbuf_* [[$inst getMaster] getName]] \
+                && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend roots $inst
+        }
+    }
+    foreach inst $roots {
+        incr inverted [pair_inverters $inst [llength $roots]]
+    }
+}
+
+# Every flop and macro behind a branch must see an even number of inversions.
+set odd 0
+foreach net $branch_nets {
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        lassign $pending current parity
+        set pending [lrange $pending 2 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match *__clkinv_* $cell]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+            } elseif {[string match *__clkbuf_* $cell] && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm X] getNet] $parity
+            } elseif {$parity} {
+                incr odd
+            }
+        }
+    }
+}
+puts "inverter pairs: $inverted inverters, $odd sinks behind an odd count"
+if {$odd > 0} {
+    error "$odd clock sinks behind an odd number of inverters"
+}
+
+# LEAF SPLIT
+# A leaf buffer with 50 flops takes 0.5 ns at ss. Leaf buffers with more than leaf_size sinks are halved along
+# the longer side of their sinks, each half driven by a copy at its middle. Inverting leaves are left whole,
+# since their input load is five times a buffer's.
+set leaf_count 0
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
+        set loads {}
+        foreach iterm [$node getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $leaf_size} continue
+        if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
+        set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+        set half [expr {[llength $ordered] / 2}]
+        set master [$driver getMaster]
+        set twin [odb::dbInst_create $block $master [$driver getName]_half]
+        set twin_net [odb::dbNet_create $block [$node getName]_half]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        foreach iterm [lrange $ordered $half end] {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        foreach inst [list $driver $twin] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                lassign [inst_location [$iterm getInst]] ix iy
+                set x [expr {$x + $ix / [llength $group]}]
+                set y [expr {$y + $iy / [llength $group]}]
+            }
+            $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+                [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+            $inst setPlacementStatus PLACED
+        }
+        incr leaf_count
+    }
+}
+puts "leaf split: $leaf_count leaves halved"
+detailed_placement -max_displacement $reach
+
 # BRANCH BALANCE
 # The tree builder balances each branch on its own. Every branch, clk_cfg and clk_host included, is measured at ss
 # and gets clock buffers in front of its root buffer until its latest sink comes within a step of the latest
-# clk_core sink. A round times the whole block, so the first buffer measures the step and a second round adds
+# clk_core sink. A round times the whole block, so the first buffer measures the step and two more rounds add
 # the rest.
 set_propagated_clock [all_clocks]
 
@@ -452,8 +617,16 @@ foreach net $branch_nets {
     dict set added $branch 0
 }
 
+# The first buffer also relieves the driver of the root, so the step is timed across the buffers alone.
+proc pad_step {branch} {
+    global root clock_of added
+    set clock [dict get $clock_of $branch]
+    set first [late_arrival [get_pins ${branch}_pad_1_1/A] $clock]
+    return [expr {([late_arrival [get_pins [dict get $root $branch]] $clock] - $first) / [dict get $added $branch]}]
+}
+
 # one buffer where wanted, then the measured number of steps
-foreach round {1 2} {
+foreach round {1 2 3} {
     set changed 0
     foreach net $branch_nets {
         set branch [$net getName]
@@ -463,7 +636,7 @@ foreach round {1 2} {
         if {$round == 1} {
             set count [expr {$missing > $pad_minimum ? 1 : 0}]
         } elseif {[dict get $added $branch] > 0} {
-            set count [expr {int(floor($missing / ($gained / [dict get $added $branch])))}]
+            set count [expr {int(floor($missing / [pad_step $branch]))}]
         } else {
             set count 0
         }
@@ -471,7 +644,13 @@ foreach round {1 2} {
         set input [sta::sta_to_db_pin $pin]
         set points [lrepeat $count [inst_location [$input getInst]]]
         set index [dict get $added $branch]
-        buffer_chain [$input getNet] [list $input] $points ${branch}_pad_[expr {$index + 1}] $pad_buffer
+        set loads {}
+        foreach iterm [[$input getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ne "LOCKED"} {
+                lappend loads $iterm
+            }
+        }
+        buffer_chain [$input getNet] $loads $points ${branch}_pad_[expr {$index + 1}] $pad_buffer
         dict set added $branch [expr {$index + $count}]
         set changed 1
     }
@@ -495,16 +674,17 @@ close $balance_report
 # Leaves of one tree still differ by up to 0.8 ns, since the clusters hold from 12 to 50 flops and no dummy loads
 # even them out. Every leaf buffer whose latest sink is early by a step or more gets
 # that many buffers in front of it, in two rounds, so that the leaves of all three clocks end near the latest
-# clk_core sink.
+# clk_core sink. The target is set half a step below that sink, once, because a first buffer behind a slow node
+# takes up to 0.37 ns and the leaves it pads would otherwise end past the latest sink.
 set steps {}
 dict for {branch count} $added {
     if {$count > 0} {
-        lappend steps [expr {([late_arrival [get_pins [dict get $root $branch]] [dict get $clock_of $branch]] \
-            - [dict get $start $branch]) / $count}]
+        lappend steps [pad_step $branch]
     }
 }
 set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
 set leaf_pads 0
+set target ""
 foreach round {1 2} {
     set leaves {}
     set core_latest 0.0
@@ -514,13 +694,16 @@ foreach round {1 2} {
             set core_latest [expr {max($core_latest, $time)}]
         }
         set driver [driver_of $net]
-        if {[string match *__clkbuf_* [[$driver getMaster] getName]] && [$driver getPlacementStatus] ne "LOCKED"} {
+        if {[string match *__clk*_* [[$driver getMaster] getName]] && [$driver getPlacementStatus] ne "LOCKED"} {
             dict set leaves [$driver getName] [expr {[dict exists $leaves [$driver getName]] ? \
                 max([dict get $leaves [$driver getName]], $time) : $time}]
         }
     }
+    if {$target eq ""} {
+        set target [expr {$core_latest - $step / 2}]
+    }
     dict for {name latest} $leaves {
-        set count [expr {int(floor(($core_latest - $latest) / $step))}]
+        set count [expr {int(floor(($target - $latest) / $step))}]
         if {$count <= 0} continue
         set input [[$block findInst $name] findITerm A]
         buffer_chain [$input getNet] [list $input] [lrepeat $count [inst_location [$input getInst]]] \

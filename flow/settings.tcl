@@ -90,7 +90,9 @@ set strap5_pitch 27.2
 set strap5_offset 13.6
 
 # PLACEMENT
-set place_density 0.62
+# At 0.62 the placer packed the logic into the middle of the ring and left the edge strips empty, and global
+# routing overflowed across the centre macros. Half density spreads it over the free area (runs/routability-trial.rst).
+set place_density 0.50
 set global_padding 1      ;# sites right of each cell in global placement, kept free for repair buffers
 set scan_chains 8
 set scan_length 1000
@@ -101,7 +103,7 @@ set scan_excluded {u_out.u_fifo.memory*}
 
 # CLOCK TREE
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing 500.0
+set trunk_spacing 600.0      ;# one buffer on a trunk of up to 1.35 mm
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cluster_size 50           ;# flops a leaf buffer
@@ -111,6 +113,10 @@ set clock_wire_layers {met3 met4}
 set hold_margin 0.1
 set node_fanout 6             ;# leaf buffers on one H-tree node
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
+set root_mux sky130_fd_sc_hd__mux2_8
+set pair_inverter sky130_fd_sc_hd__clkinv_16
+set pair_fanout 6             ;# buffer loads on a node that is inverted with them
+set leaf_size 30              ;# sinks on a leaf buffer before it is halved
 
 # GLOBAL ROUTE
 set routing_layers met1-met4
