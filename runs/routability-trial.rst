@@ -96,8 +96,37 @@ these are nets that found no room in the channels and crossed the macros.
 The north row spans the core edge to edge with three gaps of 80 um, and
 every write-face pin of set 0 and every net to the north strip passes them.
 The centre stack (avg_mem[7] over avg_mem[4]) and ct_mem[0] carry the most
-crossings. The cure is wider channels, which a smaller utilization gives
-every gap at once. At 30% the core grows to about 2,288 x 1,634 um and the
-north-row gaps to 123 um, which the first full pass uses. The 48% target
-and the outline stand in signoff/pending (utilization).
+crossings. Wider channels looked like the cure, since a smaller utilization
+widens every gap at once.
+
+A second route of the same 40% placement with the capacity cuts lowered on
+met1 and met2 (0.3 and 0.2 in place of 0.45 and 0.35) ended with 31,575
+overflows, 39% fewer, and was not taken further.
+
+30% outline
+-----------
+
+At 30% the core is 2,288.04 x 1,634.72 um and the north-row gaps are 123 um.
+Placement (density target 0.62) gave a peak 100 um bin of 0.69 and clk_core
++1.83 ns. The first full pass reached global route with the clock tree in
+place (545 clock nets routed on met3 and met4) and stopped there, because 50
+iterations left 13,703 overflows::
+
+    met1            245084        158670           64.74%             4 /  2 / 5351
+    met2            292388        201631           68.96%             1 /  9 / 3857
+    met3            307115        156245           50.88%             6 /  1 / 3058
+    met4            205211         78394           38.20%             1 /  5 / 1437
+    Total          1049798        594940           56.67%            12 / 17 / 13703
+
+The overflow moved to the middle. In 200 um columns, 85% of it lies between
+x = 800 and 1,400 um, inside the centre stack (avg_mem[7] 3,237 and
+avg_mem[4] 2,196), inside avg_mem[1] and avg_mem[2] of the north row
+(1,504 and 2,652), and in the logic around them (3,058). The nets are the
+correlator's lane sums, the calibration buffer, the averaging macros' write
+and read data and the correlator's hand-off. The placement picture shows the
+cause: at a density target of 0.62 the placer packs the logic into the middle
+of the ring and leaves the edge strips empty, so the centre stack splits a
+dense region in two and its traffic crosses the macros. Global placement now
+aims at a density of 0.5, close to the 0.41 that the cells need, and the next
+run compares it with and without routability-driven placement.
 
