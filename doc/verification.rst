@@ -253,12 +253,16 @@ Runs
        once busy has fallen
      - DR-8
    * - reset_core
-     - short (4, 4)
+     - short (4, 4), then cells (16)
      - rst_core_n in record 1 while the host stalls. The offered word stays
        until taken, one trailer with the lost and aborted flags follows,
        sw_sel is 0, and the registers answer with busy 0 and keep their
        values. Run set in the first clk_cfg cycle after the release starts a
-       sweep in dwell 1 that matches the model
+       sweep in dwell 1 that matches the model. A second rst_core_n lands
+       while cell record 4 of a frame leaves and the transform runs. That
+       record closes with the lost and aborted flags, no later record of the
+       frame arrives, and the same frame run again after the release matches
+       the model in all 16 link and 32 cell records
      - DR-9, DR-12
    * - reset_cfg
      - short (4, 4)
