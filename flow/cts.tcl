@@ -215,7 +215,7 @@ foreach inst $gates {
     set below [list [lindex $location 0] [expr {[lindex $location 1] - $row_height}]]
     set gate_net [[$inst findITerm GCLK] getNet]
     set net [buffer_chain $root_net $macros [list $below] [$gate_net getName]_memory $trunk_buffer]
-    dict set gated_macros [$net getName] $gate_net
+    dict set gated_macros [$gate_net getName]_memory_1 $gate_net
     lappend branch_nets $net
     dict set clock_of [$net getName] clk_core
 }
