@@ -307,13 +307,81 @@ proc tree_nets {net} {
     return $nets
 }
 
+# STRAY SINKS
+# The tree builder now and then hangs a single flop on an H-tree node beside its leaf buffers. Such a node is
+# neither split nor inverted, and the leaf balance pads it as a leaf, which delays every leaf below it. Its
+# flops move to a leaf buffer of their own.
+set stray_count 0
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {[$driver getPlacementStatus] eq "LOCKED"} continue
+        set sinks {}
+        set buffers 0
+        foreach iterm [$node getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match *__clk*_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$buffers == 0 || [llength $sinks] == 0} continue
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            lassign [inst_location [$iterm getInst]] ix iy
+            set x [expr {$x + $ix / [llength $sinks]}]
+            set y [expr {$y + $iy / [llength $sinks]}]
+        }
+        buffer_chain $node $sinks [list [list $x $y]] [$driver getName]_stray [[$driver getMaster] getName]
+        incr stray_count [llength $sinks]
+    }
+}
+puts "stray sinks: $stray_count moved to leaf buffers"
+
+# MACRO CLOCK PINS
+# A macro's two clock pins sit on opposite faces, up to 450 um apart, and the ungated tree ran one node to eight
+# of them across half the ring (0.58 pF, 0.96 ns of slew at ss). Every macro clock pin gets a buffer of its own
+# just outside the macro in front of the pin.
+set macro_count 0
+set core [$block getCoreArea]
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {[$driver getPlacementStatus] eq "LOCKED" || [llength [$node getITerms]] == 2} continue
+        foreach iterm [$node getITerms] {
+            set macro [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![[$macro getMaster] isBlock]} continue
+            set pin [$iterm getBBox]
+            set box [$macro getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+            set gap [expr {$macro_halo + 5.0}]
+            set faces [list \
+                [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - $gap}] $y] \
+                [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + $gap}] $y] \
+                [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - $gap}]] \
+                [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + $gap}]]]
+            lassign [lindex [lsort -real -index 0 $faces] 0] - x y
+            set x [expr {min(max($x, [$core xMin] / double($dbu) + $gap), [$core xMax] / double($dbu) - $gap)}]
+            set y [expr {min(max($y, [$core yMin] / double($dbu) + $gap), [$core yMax] / double($dbu) - $gap)}]
+            buffer_chain $node [list $iterm] [list [list $x $y]] \
+                [string map {. _ [ _ ] _ \\ ""} [$macro getName]]_[[$iterm getMTerm] getName] [[$driver getMaster] getName]
+            incr macro_count
+        }
+    }
+}
+puts "macro clock pins: $macro_count buffered"
+
 # SPLIT WIDE NODES
 # The last level of each H-tree drives up to 20 leaf buffers spread over a quarter of the die, about 0.5 pF at
 # 0.75 ns and 0.8 ns slew. Such a node is halved along the longer side of its loads until no buffer drives more
 # than node_fanout of them, each part driven by a copy of the buffer at its middle. Nodes are visited from the
-# leaves up, so that a root sees the copies below it. Copies of a root stay below its gate.
+# leaves up, so that a root sees the copies below it. Copies of a root stay below its gate and load it, so a root
+# is split only beyond root_fanout.
 proc split_node {node report} {
-    global node_fanout dbu
+    global node_fanout root_fanout dbu
     set block [ord::get_db_block]
     set driver ""
     set loads {}
@@ -324,7 +392,9 @@ proc split_node {node report} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] <= $node_fanout || [llength $loads] != [llength [$node getITerms]] - 1} return
+    set at_root [expr {[[$driver findITerm A] getNet] in $::branch_nets}]
+    set limit [expr {$at_root ? $root_fanout : $node_fanout}]
+    if {[llength $loads] <= $limit || [llength $loads] != [llength [$node getITerms]] - 1} return
     set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
     set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -342,7 +412,6 @@ proc split_node {node report} {
         $iterm disconnect
         $iterm connect $twin_net
     }
-    set at_root [expr {[[$driver findITerm A] getNet] in $::branch_nets}]
     lassign [inst_location $driver] root_x root_y
     foreach inst [list $driver $twin] group $groups {
         set x 0.0
@@ -452,8 +521,9 @@ foreach net $branch_nets {
             lappend roots $inst
         }
     }
+    # A split root stays a buffer, since each inverting copy would put 0.04 pF more on its gate.
     foreach inst $roots {
-        incr inverted [pair_inverters $inst [llength $roots]]
+        incr inverted [pair_inverters $inst [expr {[llength $roots] > 1 ? $pair_fanout : 1}]]
     }
 }
 

@@ -111,7 +111,8 @@ set cluster_diameter 300.0
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_wire_layers {met3 met4}
 set hold_margin 0.1
-set node_fanout 6             ;# leaf buffers on one H-tree node
+set node_fanout 5             ;# loads on one H-tree node
+set root_fanout 8             ;# loads on a root below its gate
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
 set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16

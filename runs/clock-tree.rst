@@ -84,14 +84,113 @@ At ff the clk_core insertion is 1.454 / 1.529 / 1.672 ns with 0.219 ns of
 skew. After the tree, setup at ss was +1.46 ns with no failing endpoint and
 hold at ff +0.10 ns, for 105 hold buffers.
 
+Inverter pairs and splits
+-------------------------
+
+The remaining stages were read one by one on the 30% placement (density
+target 0.62). At ss a clkbuf_16 spends about 0.26 ns inside the cell even
+lightly loaded, so each level cost 0.37 to 0.58 ns and the number of levels
+set the insertion. Wire resistance mattered little (at most 0.048 ns a net),
+wire and pin capacitance did. The script now:
+
+- turns a tree buffer that drives only buffers (at most six) into a
+  clkinv_16 together with all its loads, and fails if any sink sees an odd
+  number of inversions (seen to fail on a copy with one leaf inverted)
+- splits wide nodes from the leaves up, so roots are split too, and halves
+  leaf buffers with more than 30 sinks
+- times the pad step across the pads alone, pads every copy of a split root,
+  and sets the leaf target once, half a step below the latest sink
+- puts one trunk buffer on a trunk of up to 1.35 mm (600 um spacing), since
+  a second buffer 128 um before the mux cost 0.31 ns
+- takes the three root muxes up to mux2_8, 0.08 ns sooner on every sink
+
+.. list-table::
+   :header-rows: 1
+
+   * - 30% placement, density 0.62, ss
+     - before
+     - after
+   * - clk_core insertion min / mean / max (ns)
+     - 4.024 / 4.138 / 4.255
+     - 2.977 / 3.216 / 3.438
+   * - clk_core skew (ns)
+     - 0.231
+     - 0.461
+   * - scan_clk skew (ns)
+     - 0.527
+     - 0.461
+   * - gate spread (ns)
+     - 0.062
+     - 0.181
+   * - setup WNS / hold WNS after repair (ns)
+     - +1.59 / +0.09
+     - +1.65 / +0.09
+
+The latest sink (cal_lag[0]) then took 0.216 ns at the port, 0.440 ns in
+the trunk buffer, 0.436 ns in the mux, 0.501 ns in the gate and 0.380,
+0.499, 0.526 and 0.342 ns in four inverter levels. Clock cells grew from
+11,122 to 13,769 um2.
+
+Half-density placement
+----------------------
+
+The routing run places at a density target of 0.50 (routability-trial.rst),
+which spreads each region's flops further. The same script there gives
+clk_core 3.594 / 3.897 / 4.498 ns at ss with 0.904 ns of skew, scan_clk skew
+0.904 ns, gate spread 0.148 ns, clk_cfg and clk_host skew 0.120 and
+0.191 ns, and setup +1.41 ns and hold +0.10 ns after repair (placement
+parasitics). Two stray flops caused most of it: the tree builder hung
+u_cal.entry[9].next[22] and u_avg.sample[63] directly on H-tree nodes beside
+their leaf buffers, so those nodes were neither split (one kept 17 loads,
+0.379 pF, 0.553 ns of slew) nor padded as nodes, and two pads went in front
+of about 400 calibration flops. The ungated SRAM clock net was slow in slew,
+not in delay: one clkinv_16 drove eight clock pins over 1,024 x 1,535 um
+(0.584 pF, 0.91 to 0.96 ns at ss). The script now gives a stray flop its own
+leaf, gives every SRAM clock pin its own buffer outside the macro, splits
+nodes over five loads (roots over eight) and keeps split roots as buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ss with OCV
+     - density 0.50, before
+     - density 0.50, after
+     - density 0.62, after
+   * - clk_core insertion min / mean / max (ns)
+     - 3.594 / 3.897 / 4.498
+     - 3.048 / 3.231 / 3.421
+     - 3.032 / 3.177 / 3.405
+   * - clk_core skew, scan_clk skew (ns)
+     - 0.904, 0.904
+     - 0.373, 0.373
+     - 0.372, 0.372
+   * - gate spread (ns)
+     - 0.148
+     - 0.183
+     - 0.182
+   * - setup WNS, hold WNS after repair (ns)
+     - +1.41, +0.10
+     - +1.62, +0.07
+     - +1.68, +0.09
+   * - worst flop clock-pin slew at tt (ns), pins over 150 ps
+     - 0.538, 57
+     - 0.221, 155
+     - 0.162, 13
+   * - worst SRAM clock-pin slew at ss (ns)
+     - 0.964
+     - 0.081
+     - 0.081
+
+The tt figures come from a session of their own with the typical Liberty.
+Flop clock pins still exceed the 150 ps that sign-off allows at tt behind
+inverting leaves of 50 flops and widely spread averaging leaves. Splitting
+inverting leaves as well (leaf size 25) pushed the calibration tree to
+3.616 ns and was dropped.
+
 Open
 ----
 
-The insertion delay misses 3.5 ns by 0.58 ns. The calibration region's
-2,369 flops spread over most of the die, and its slowest path needs four
-clkbuf_16 stages below the gate (0.40, 0.59, 0.65 and 0.52 ns) after
-1.45 ns to the gate output (trunk 0.55 ns, root mux 0.45 to 0.48 ns, gate
-0.38 ns). Every other leaf is padded up to that sink for skew, so the mean
-follows the maximum. A trial with at most three loads a node made the
-calibration tree slower (4.35 ns) and was dropped. The miss stands in
-signoff/pending (clock_insertion).
+Nothing here is routed, so every figure is a placement estimate, and the
+insertion margin is 79 to 95 ps. Flop clock-pin slew at tt misses 150 ps on
+13 to 155 pins. Both stand in signoff/pending (clock_insertion, until the
+clock report runs on a routed database).
