@@ -65,6 +65,10 @@ switch $arrangement {
         set least_width [expr {4 * $avg_width + 3 * $side_gap}]
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $face_gap + 2 * $row_pitch}]
     }
+    band {
+        set least_width [expr {4 * $avg_width + 3 * $side_gap}]
+        set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_width + 2 * $side_gap + 2 * $row_pitch}]
+    }
     default {
         error "unknown arrangement $arrangement"
     }
@@ -165,6 +169,31 @@ switch $arrangement {
         set top [snap_top [expr {$middle + $ct_height / 2.0 + $row_pitch}]]
         put [lindex $ct 0] [expr {$core_left + $face_channel}] [expr {$top - $ct_height}]
         put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_width}] [expr {$top - $ct_height}]
+
+        set hub_x [expr {($core_left + $core_right) / 2.0}]
+        set hub_y $middle
+    }
+    band {
+        # North row, set 0, read face south
+        set gap [expr {($width - 4 * $avg_width) / 3.0}]
+        set top [snap_top [expr {$core_top - $face_channel}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
+        }
+        set north_bottom [expr {$top - $avg_height}]
+
+        # South row, set 1, read face north
+        set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
+        }
+
+        # Corner-turn macros turned on the west and east edges of the middle band, read faces inwards, so that the
+        # logic between the rows is one piece
+        set middle [expr {($top + $north_bottom) / 2.0}]
+        set bottom [snap_turned [expr {$middle - $ct_width / 2.0}]]
+        put [lindex $ct 0] [expr {$core_left + $face_channel}] $bottom
+        put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_height}] $bottom
 
         set hub_x [expr {($core_left + $core_right) / 2.0}]
         set hub_y $middle

@@ -66,6 +66,18 @@ set macro_orientation {
         ct_mem[0].u_ct_mem.u_macro R0
         ct_mem[1].u_ct_mem.u_macro R0
     }
+    band {
+        avg_mem[0].u_avg_mem.u_macro MX
+        avg_mem[1].u_avg_mem.u_macro MX
+        avg_mem[2].u_avg_mem.u_macro MX
+        avg_mem[3].u_avg_mem.u_macro MX
+        avg_mem[4].u_avg_mem.u_macro R0
+        avg_mem[5].u_avg_mem.u_macro R0
+        avg_mem[6].u_avg_mem.u_macro R0
+        avg_mem[7].u_avg_mem.u_macro R0
+        ct_mem[0].u_ct_mem.u_macro R270
+        ct_mem[1].u_ct_mem.u_macro R90
+    }
     rows {
         avg_mem[0].u_avg_mem.u_macro MX
         avg_mem[1].u_avg_mem.u_macro MX
