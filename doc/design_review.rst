@@ -104,7 +104,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
        in every mode and the scan_en tree is never timed.
      - In shift only scan_mode is held, and scan_en is timed with its shift
        budget.
-     - sign-off timing in shift mode (after chain stitching)
+     - sign-off timing in shift mode: open until the whole run, the early
+       run on the stitched tree database passes sdc, constrained and
+       exceptions
    * - DR-12
      - minor
      - Clearing and setting run, or a reset of clk_core alone, restarts the
@@ -119,27 +121,32 @@ has not yet passed is listed as open in the README and in signoff/pending.
        230 um for all logic.
      - The floorplan is designed and compared at placement, with 35 um gaps
        where only side pins meet and the ring as the starting candidate.
-     - floorplan runs at placement and global route (runs/)
+     - floorplan runs at placement and global route
+       (runs/routability-trial.rst): open, no arrangement tried routes at
+       48% or 30% (ring, band), listed as utilization and routability
    * - DR-14
      - serious
      - A north row facing only south leaves 42 pins of each averaging macro
        behind a 20 um strip.
      - Every averaging macro gets logic and clock on both faces.
-     - floorplan runs, global-route overflow (runs/)
+     - global-route overflow (runs/routability-trial.rst): open, write
+       faces that look at the die edge are the main cause of crossings
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
        density.
      - Regions are sized at about 60% before the tree and repair. The ring
        leaves the logic in one piece.
-     - placement density map (runs/)
+     - placement density map: peak 100 um bin 0.69 at 30%
+       (runs/routability-trial.rst)
    * - DR-16
      - serious
      - A trunk of 3 mm to gates at the south-east pins gives 3.8 to 4.1 ns of
        insertion against 3.5 ns.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
-     - clock report from the routed database
+     - clock report: 3.42 ns at placement (runs/clock-tree.rst), open
+       until the routed database
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -147,13 +154,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
        put flops 0.8 to 1.6 ns late.
      - The three muxes stand together in the hub on matched scan_clk routes.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
-     - clock report in shift mode
+     - clock report in shift mode: scan_clk skew 0.37 ns at placement
+       (runs/clock-tree.rst), open until the routed database
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
        0.21 ns of clock-to-Q.
      - Hold buffers are budgeted on those paths.
-     - sign-off hold at ff
+     - sign-off hold at ff: open until the whole run (hold +0.07 ns at
+       placement after repair)
    * - SR-1
      - serious
      - A core reset withdrew the word offered on the result port and cut the

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow from a clean build directory. Figures at placement rest on the SRAMs' typical
 view with a 10% derate, so every slack involving a macro is an estimate. WNS and TNS are the worst clock's, and
-cell area is the design area less the macros. `placement-closure.rst` records the last run.
+cell area is the design area less the macros. The records of the later rows are `routability-trial.rst` and
+`clock-tree.rst`. No run has reached detailed routing yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,5 +79,69 @@ cell area is the design area less the macros. `placement-closure.rst` records th
      - 0.00
      - not reported
      - 42,229
+     - not run
+     - not reported
+   * - ring at 48%, 0.75 ns slew limit
+     - placement
+     - +1.55
+     - 0.00
+     - not reported
+     - not run
+     - not run
+     - 644,481 (timing-driven placement)
+   * - ring at 40%, 0.75 ns slew limit
+     - global route, 50 iterations, clock nets left out (routability-trial.rst)
+     - +1.52 (placement), -4.02 (route estimate)
+     - 0.00 (placement), -44.29 (route estimate)
+     - not reported
+     - 51,438
+     - not run
+     - 642,349 (timing-driven placement)
+   * - same placement, met1 and met2 capacity cuts 0.3 and 0.2
+     - global route, 50 iterations, clock nets left out
+     - -4.43 (route estimate)
+     - -86.13 (route estimate)
+     - not reported
+     - 31,575
+     - not run
+     - 642,349
+   * - ring at 30%, density 0.62, first full pass
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +1.83 (placement), +1.59 (tree)
+     - 0.00
+     - +0.09 (tree, placement parasitics)
+     - 13,703
+     - not run
+     - 627,668 (timing-driven placement)
+   * - ring at 30%, density 0.5
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +2.06 (placement), +1.41 (tree)
+     - 0.00
+     - +0.10 (tree, placement parasitics)
+     - 12,777
+     - not run
+     - not reported
+   * - ring at 30%, density 0.5, routability-driven placement
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +1.71 (placement)
+     - 0.00
+     - not reported
+     - 16,017
+     - not run
+     - not reported
+   * - band at 29.2%, density 0.5, scratch copy
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +2.29 (placement)
+     - 0.00
+     - not reported
+     - 15,703
+     - not run
+     - not reported
+   * - band, pins between macros, scratch copy
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +2.24 (placement)
+     - 0.00
+     - not reported
+     - 17,759
      - not run
      - not reported

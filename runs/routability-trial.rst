@@ -126,7 +126,88 @@ correlator's lane sums, the calibration buffer, the averaging macros' write
 and read data and the correlator's hand-off. The placement picture shows the
 cause: at a density target of 0.62 the placer packs the logic into the middle
 of the ring and leaves the edge strips empty, so the centre stack splits a
-dense region in two and its traffic crosses the macros. Global placement now
-aims at a density of 0.5, close to the 0.41 that the cells need, and the next
-run compares it with and without routability-driven placement.
+dense region in two and its traffic crosses the macros.
+
+Half density
+------------
+
+Two runs then placed the same outline at a density target of 0.5, close to
+the 0.41 that the cells need, one of them with routability-driven global
+placement, and went on through the clock tree to global route (8 and 4
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - density 0.62
+     - density 0.5
+     - density 0.5, routability-driven
+   * - clk_core WNS at placement (ns)
+     - +1.83
+     - +2.06
+     - +1.71
+   * - overflow after 50 iterations
+     - 13,703
+     - 12,777
+     - 16,017
+   * - met1 / met2 use
+     - 64.7% / 69.0%
+     - 67.4% / 72.2%
+     - 72.6% / 75.8%
+
+Spreading the logic moved little. At 0.5 the overflow still sits inside the
+centre stack (avg_mem[7] 2,326, avg_mem[4] 1,813) and avg_mem[2], and a new
+hot spot appeared inside ct_mem[0] (4,703), where the configuration port's
+pins on the south edge lie under the macro and their nets (cfg_wdata,
+cfg_araddr, cfg_awaddr) cross it to reach the logic. Routability-driven
+placement made it worse. Two causes remain, and both are in the floorplan:
+the centre stack splits the logic, and pins sit behind macros.
+
+Band arrangement
+----------------
+
+To keep the logic in one piece we placed a third arrangement, ``band``
+(ARRANGEMENT=band in flow/floorplan.tcl): set 0 along the north edge and set
+1 along the south edge, read faces inwards, and the corner-turn macros turned
+on the west and east edges of the middle band, read faces inwards. The middle
+band then holds all the logic with no macro inside it. The ring's height
+rule makes the core 2,288.04 x 1,653.76 um (29.2%). A second run added pin
+placement that spreads each edge's pins over the stretches that no macro
+within 60 um closes off. Both ran at 4 threads with the clock tree of commit
+b3c8ade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ring, density 0.5
+     - band
+     - band, pins between macros
+   * - clk_core WNS at placement (ns)
+     - +2.06
+     - +2.29
+     - +2.24
+   * - peak 100 um bin
+     - 0.69
+     - 0.57
+     - not read
+   * - overflow after 50 iterations
+     - 12,777
+     - 15,703
+     - 17,759
+
+The band emptied the middle: no overflow is left between x = 600 and
+1,800 um. It moved to the west and east columns, inside ct_mem[0] and
+ct_mem[1] (3,655 and 1,824) and inside the end macros of both rows (avg_mem[5]
+3,044, avg_mem[0] 2,199). The nets are the averaging macros' write data, the
+configuration port and the ADC and result ports. Every macro's write face
+looks at the die edge, so its whole write bus has to pass the gaps, and the
+end macros of each row lie flush with the core edge and have a gap on one
+side only. Moving the pins between macros made it worse (ADC data now
+crossed ct_mem[0] and avg_mem[0] to reach its narrow stretches), so that
+change was dropped. The next trial gives every row macro a gap on both sides
+(five gaps a row); its result is in runs/README.rst if it finished. Until a
+floorplan routes, ``ring`` stays the flow's arrangement, and detailed
+routing, the GDS and the whole sign-off run have not been reached.
 
