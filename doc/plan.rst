@@ -546,6 +546,14 @@ clk_core endpoints at placement against 1,122 for the rows, kept clk_host
 clean (+3.89 ns against -1.82 ns) and had fewer bins over 80% density (29
 against 51), so we use the ring (runs/placement-arrangements.rst).
 
+A third arrangement, band, keeps the logic in one piece: set 0 north, set 1
+south, and the corner-turn macros turned on the west and east edges of the
+middle band, all read faces inwards. At 30% it cleared the middle of the die
+at global route but overflowed more at the edges than the ring (15,703
+against 12,777), because every write face looks at the die edge and the end
+macros of each row have a channel on one side only
+(runs/routability-trial.rst). Neither arrangement routes yet.
+
 At 48% both arrangements were crowded. Placement started at 68 to 71% of the
 area left free between the macros, halos and channel blockages, and ended
 near 85% after scan replacement and repair, well above the 68% at which this
