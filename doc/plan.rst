@@ -551,7 +551,9 @@ south, and the corner-turn macros turned on the west and east edges of the
 middle band, all read faces inwards. At 30% it cleared the middle of the die
 at global route but overflowed more at the edges than the ring (15,703
 against 12,777), because every write face looks at the die edge and the end
-macros of each row have a channel on one side only
+macros of each row had a channel on one side only. With five gaps a row and
+the pins between macros it came level with the ring (12,935), the overflow
+gathered where the configuration block's nets cross the south row
 (runs/routability-trial.rst). Neither arrangement routes yet.
 
 At 48% both arrangements were crowded. Placement started at 68 to 71% of the

@@ -66,7 +66,7 @@ switch $arrangement {
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $face_gap + 2 * $row_pitch}]
     }
     band {
-        set least_width [expr {4 * $avg_width + 3 * $side_gap}]
+        set least_width [expr {4 * $avg_width + 5 * $side_gap}]
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_width + 2 * $side_gap + 2 * $row_pitch}]
     }
     default {
@@ -174,18 +174,18 @@ switch $arrangement {
         set hub_y $middle
     }
     band {
-        # North row, set 0, read face south
-        set gap [expr {($width - 4 * $avg_width) / 3.0}]
+        # North row, set 0, read face south, with a channel on both sides of every macro
+        set gap [expr {($width - 4 * $avg_width) / 5.0}]
         set top [snap_top [expr {$core_top - $face_channel}]]
         for {set i 0} {$i < 4} {incr i} {
-            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
+            put [lindex $avg $i] [expr {$core_left + $gap + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
         }
         set north_bottom [expr {$top - $avg_height}]
 
         # South row, set 1, read face north
         set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
         for {set i 0} {$i < 4} {incr i} {
-            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
+            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $gap + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
         }
 
         # Corner-turn macros turned on the west and east edges of the middle band, read faces inwards, so that the
@@ -273,10 +273,92 @@ set east [ports {clk_host rst_host_n res_*}]
 set south [ports {clk_cfg rst_cfg_n cfg_* scan_mode scan_en scan_in* scan_out*}]
 set die_width [expr {$width + 2 * $die_margin_x}]
 set die_height [expr {$height + 2 * $die_margin_y}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+
+# Each edge's pins are spread over the stretches of that edge that no macro closes off, in proportion to their
+# length, so that every pin opens onto logic or a channel and no pin net has to run under a macro.
+proc open_stretches {side} {
+    global pin_reach pin_corner
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    if {$side in {bottom top}} {
+        set low [expr {[$die xMin] / double($dbu) + $pin_corner}]
+        set high [expr {[$die xMax] / double($dbu) - $pin_corner}]
+    } else {
+        set low [expr {[$die yMin] / double($dbu) + $pin_corner}]
+        set high [expr {[$die yMax] / double($dbu) - $pin_corner}]
+    }
+    set closed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        switch $side {
+            bottom { set near [expr {$y0 - [$core yMin] / double($dbu) < $pin_reach}]; set span [list $x0 $x1] }
+            top    { set near [expr {[$core yMax] / double($dbu) - $y1 < $pin_reach}]; set span [list $x0 $x1] }
+            left   { set near [expr {$x0 - [$core xMin] / double($dbu) < $pin_reach}]; set span [list $y0 $y1] }
+            right  { set near [expr {[$core xMax] / double($dbu) - $x1 < $pin_reach}]; set span [list $y0 $y1] }
+        }
+        if {$near} {
+            lappend closed $span
+        }
+    }
+    set stretches {}
+    set start $low
+    foreach span [lsort -real -index 0 $closed] {
+        lassign $span from to
+        if {$from - $start >= 10.0} {
+            lappend stretches [list $start [expr {min($from, $high)}]]
+        }
+        set start [expr {max($start, $to)}]
+    }
+    if {$high - $start >= 10.0} {
+        lappend stretches [list $start $high]
+    }
+    return $stretches
+}
+
+proc constrain_pins {names side} {
+    set stretches [open_stretches $side]
+    if {[llength $stretches] == 0} {
+        error "no open stretch on the $side edge"
+    }
+    set total 0.0
+    foreach stretch $stretches {
+        set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}]
+    }
+    set first 0
+    set left [llength $names]
+    foreach stretch $stretches {
+        lassign $stretch from to
+        set count [expr {$stretch eq [lindex $stretches end] ? $left : int(round([llength $names] * ($to - $from) / $total))}]
+        set count [expr {min($count, $left)}]
+        if {$count == 0} continue
+        set_io_pin_constraint -pin_names [lrange $names $first [expr {$first + $count - 1}]] \
+            -region $side:[format %.2f $from]-[format %.2f $to]
+        incr first $count
+        incr left -$count
+    }
+}
+# The band keeps its pins between macros. The ring keeps each edge whole, because there the stretches are short
+# and the ADC pins crowded into them (runs/routability-trial.rst).
+if {$arrangement eq "band"} {
+    set pin_reach 60.0
+    set pin_corner 20.0
+    constrain_pins $west left
+    constrain_pins $north top
+    constrain_pins $east right
+    constrain_pins $south bottom
+} else {
+    set_io_pin_constraint -pin_names $west -region left:*
+    set_io_pin_constraint -pin_names $north -region top:*
+    set_io_pin_constraint -pin_names $east -region right:*
+    set_io_pin_constraint -pin_names $south -region bottom:*
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
 # SCAN FLOPS

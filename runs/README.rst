@@ -145,3 +145,11 @@ cell area is the design area less the macros. The records of the later rows are 
      - 17,759
      - not run
      - not reported
+   * - band, five gaps a row, pins between macros, scratch copy
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +2.22 (placement)
+     - 0.00
+     - not reported
+     - 12,935
+     - not run
+     - not reported

@@ -204,10 +204,22 @@ ct_mem[1] (3,655 and 1,824) and inside the end macros of both rows (avg_mem[5]
 configuration port and the ADC and result ports. Every macro's write face
 looks at the die edge, so its whole write bus has to pass the gaps, and the
 end macros of each row lie flush with the core edge and have a gap on one
-side only. Moving the pins between macros made it worse (ADC data now
-crossed ct_mem[0] and avg_mem[0] to reach its narrow stretches), so that
-change was dropped. The next trial gives every row macro a gap on both sides
-(five gaps a row); its result is in runs/README.rst if it finished. Until a
-floorplan routes, ``ring`` stays the flow's arrangement, and detailed
-routing, the GDS and the whole sign-off run have not been reached.
+side only. Moving the pins between macros alone made it worse (ADC data now
+crossed ct_mem[0] and avg_mem[0] to reach its narrow stretches).
+
+A third band run gave every row macro a channel on both sides (five gaps of
+73.6 um a row, none flush with the core edge), kept the pins between macros
+and used the clock tree of commit 143d9e4. It reached +2.22 ns at placement
+and 12,935 overflows, level with the ring, but the overflow now gathers in
+one place: inside avg_mem[5] and avg_mem[6], the two middle macros of the
+south row (4,664 and 3,857), and inside ct_mem[0] (1,625). The west and
+east columns are clear. The nets are the configuration block's (cfg_cells,
+cfg_wdata, cfg_coef, cfg_rdata) and the calibration tag: the configuration
+port's pins sit in the south gaps, the placer pulls its registers into the
+south strip after them, and their outputs to the Doppler and calibration
+logic in the band cross the south row. Keeping the configuration registers
+in the band is the next trial. The band now places its pins between macros
+with five gaps a row; the ring is unchanged and stays the flow's
+arrangement. Detailed routing, the GDS and the whole sign-off run have not
+been reached.
 
