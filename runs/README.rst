@@ -153,3 +153,11 @@ cell area is the design area less the macros. The records of the later rows are 
      - 12,935
      - not run
      - not reported
+   * - band, five gaps, 20% partial blockage over the edge strips, scratch copy
+     - detailed placement failed its row check on 2,980 taps (DPL-0033)
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported

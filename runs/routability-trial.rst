@@ -218,7 +218,11 @@ cfg_wdata, cfg_coef, cfg_rdata) and the calibration tag: the configuration
 port's pins sit in the south gaps, the placer pulls its registers into the
 south strip after them, and their outputs to the Doppler and calibration
 logic in the band cross the south row. Keeping the configuration registers
-in the band is the next trial. The band now places its pins between macros
+in the band is the next trial. A first try put a partial blockage (20%
+density) over both edge strips in a scratch copy, created before the rows
+were cut; detailed placement then failed its row check on the 2,980 taps of
+those strips (DPL-0004, DPL-0033) and the run stopped there, so the blockage
+has to follow tap insertion. The band now places its pins between macros
 with five gaps a row; the ring is unchanged and stays the flow's
 arrangement. Detailed routing, the GDS and the whole sign-off run have not
 been reached.
