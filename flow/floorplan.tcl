@@ -66,8 +66,11 @@ switch $arrangement {
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $face_gap + 2 * $row_pitch}]
     }
     band - east {
+        # The gaps above and below a turned corner-turn macro are pin faces that meet: its address and select pins
+        # look at an averaging macro's read face there, and every west port reaches the logic through them. At 35 um
+        # they overflowed in global routing (runs/routability-trial.rst), so they take the face gap.
         set least_width [expr {4 * $avg_width + 5 * $side_gap}]
-        set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_width + 2 * $side_gap + 2 * $row_pitch}]
+        set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_width + 2 * $face_gap + 2 * $row_pitch}]
     }
     default {
         error "unknown arrangement $arrangement"

@@ -115,9 +115,11 @@ set strap5_width 1.6
 set strap5_spacing 1.8      ;# pair centres 3.4 um apart, as a turned macro's lower supply pins
 set strap5_pitch 27.2
 # The turned corner-turn macros stand on a strap pair, so the straps' phase also sets where their top edge falls. At
-# 15.27 um it lies 0.6 um above a routing-cell line, as the upright macros' does: at 13.6 the routing cell that holds
-# their north pins was closed on every side and four pin nets overflowed (runs/routability-trial.rst).
-set strap5_offset 15.27
+# 15.67 um it lies 0.6 um above a routing-cell line, as the upright macros' does. At 13.6 the routing cell that holds
+# their north pins was closed on every side and four pin nets overflowed, and at 15.27, 0.2 um above the line, the
+# pins' nets were routed through the macro's blocked cells (runs/routability-trial.rst). The phase depends on the
+# band's height: the pair that holds the macro is the one nearest the band's middle.
+set strap5_offset 15.67
 
 # PLACEMENT
 # With the edge strips kept for wires the cells fill about 0.49 of the rows outside the channel blockages before repair,
