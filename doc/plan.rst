@@ -497,9 +497,14 @@ cross the macros because the channels between them are full
 and the north row spans the core from edge to edge, so every channel width
 follows the core width.
 
-The outline is therefore fixed at a starting utilization of 30%: a core of
-2,288.04 x 1,634.72 um (3.740 mm2) in a die of 2,307.36 x 1,651.04 um
-(3,809,544 um2). The 48% target stays open in the pending list.
+The outline is therefore set by a starting utilization of 30%, which gives
+the core's width, 2,288.04 um. Its height is the least that the band
+arrangement needs, 1,683.68 um, above the 1,634.72 um that 30% gives at a
+ratio of 1.4, because the gaps above and below the corner-turn macros take
+the 60 um face gap (below). The core is 3.852 mm2 (28.1% by the
+specification's measure), in a die of 2,307.36 x 1,700.00 um
+(3,922,512 um2), at a ratio of 1.36. The 48% target stays open in the
+pending list.
 
 The flow uses the band arrangement (flow/floorplan.tcl, ARRANGEMENT=band).
 Set 0 runs along the north edge and set 1 along the south edge, read faces
@@ -527,13 +532,18 @@ one piece with no macro inside it.
 - Every row macro has a 73.6 um gap on both sides, since both of its sides
   hold pins, and no row macro is flush with the core edge. The gaps carry
   soft placement blockages.
+- The gaps above and below each corner-turn macro are face gaps of at least
+  60 um (69 and 65 um as built): the macro's address and select pins look at
+  an averaging macro's read face across them, and every west port reaches
+  the logic through the two on the west side. Their rows are cut, so they
+  carry wires only. At 35 um global route overflowed there.
 - A macro face that looks at the core edge has a 35 um strip in front of it
   that carries wires only: the floorplan cuts its rows away. Placed there,
   the configuration block and the port logic sent their nets across the
   macros to the logic in the middle.
 - The upright macros' top edge stands 0.6 um above a 6.9 um routing-cell
-  line, and the met5 straps' phase puts the turned macros' top edge there as
-  well, so that the routing cell holding a macro's north pins lies outside
+  line, and the met5 straps' phase (15.67 um) puts the turned macros' top
+  edge there as well, so that the routing cell holding a macro's north pins lies outside
   its blockages.
 - Pins are spread over the stretches of each edge that no macro within
   60 um closes off, so that each opens onto a gap.
@@ -560,7 +570,9 @@ corner-turn macros kept for wires the band ends with 362, most of them in the
 south-west channel beside ct_mem[0]; every west port reaches the logic
 through that channel or the one above the macro. An east arrangement with
 both corner-turn macros on the east edge opened the west edge but walled off
-the east half and ended with 19,083 (runs/routability-trial.rst).
+the east half and ended with 19,083. With the face gaps beside the
+corner-turn macros the band routes with no overflow
+(runs/routability-trial.rst).
 
 At 48% both arrangements were crowded. Placement started at 68 to 71% of the
 area left free between the macros, halos and channel blockages, and ended
@@ -571,10 +583,10 @@ Power grid
 ----------
 
 The grid is met1 rails, met4 vertical straps at 54.28 um and met5 horizontal
-strap pairs at 27.2 um, starting 15.27 um above the core's lower edge, that run
+strap pairs at 27.2 um, starting 15.67 um above the core's lower edge, that run
 over the macros onto their met4 supply pins.
 One supply pair (VPWR and VGND) feeds cells and macros. The block is fed at
-both ends of every met5 strap on the west and east edges, 120 points on each
+both ends of every met5 strap on the west and east edges, 124 points on each
 net, which the flow writes out for sign-off as the power sources. The static
 drop limit is 3% per rail, with 8 mW for each averaging macro and 3 mW for
 each corner-turn macro added to the simulated power.

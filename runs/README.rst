@@ -209,3 +209,11 @@ cell area is the design area less the macros. The records of the later rows are 
      - 19,083, 18,960 in the grid
      - not run
      - 613,795
+   * - band 5: 60 um face gaps beside the corner-turn macros, met5 phase 15.27 um, scratch run of c58ef62's netlist
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - +2.18 (placement)
+     - 0.00
+     - 0.00 (placement, ideal clocks)
+     - 192, 28 in the grid, all inside the corner-turn macros' north edges
+     - not run
+     - 618,639

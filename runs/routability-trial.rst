@@ -400,3 +400,51 @@ south-west corner, against 312 with the flow's cuts. The all-layer figure
 was not printed. Lower cuts alone do not clear the corner, and whether
 detailed routing then stays clean on met1 and met2 is not known; both wait
 for a run of the flow.
+
+Face gaps beside the corner-turn macros
+---------------------------------------
+
+The fourth band run's overflow lay where the channels above and below
+ct_mem[0] open into the band (x 428 to 476 um, y 434 to 517 um in the capacity
+probe): each 6.9 um routing cell there had 16 to 18 horizontal tracks and
+carried 17 to 21 wires. Those channels were 41 and 37 um high, the 35 um side
+gap of the floorplan, but they are face gaps: ct_mem[0]'s port-0 address and
+select pins on its south side and its port-1 address pins on its north side
+look at the read faces of avg_mem[4] and avg_mem[0] across them. Through the
+same channels run avg_mem[0]'s and avg_mem[4]'s read data (their read faces
+lie under ct_mem[0] from x 83 to 461 um), ct_mem[0]'s write data (its write
+face looks at the west edge), and all 70 west ports.
+
+The floorplan now sizes the band's height with the 60 um face gap on both
+sides of the turned macros. The core grows from 2,288.04 x 1,634.72 um to
+2,288.04 x 1,683.68 um (ratio 1.36), and the channels beside the corner-turn
+macros to 69 and 65 um. Both runs start from the synthesized netlist of
+c58ef62 at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - met5 phase
+     - turned macros' top edge above a 6.9 um line
+     - setup slack at placement
+     - overflow, all layers / routing grid
+   * - band 5 (scratch, face gaps)
+     - 15.27 um
+     - 0.2 um
+     - +2.18 ns
+     - 192 / 28
+   * - band 6 (c1d1bd3)
+     - 15.67 um
+     - 0.6 um
+     - +1.97 ns
+     - 0 / 0
+
+In band 5 every overflow lay in routing cells of zero capacity just inside
+the north edges of the two corner-turn macros: the taller band put them one
+strap pair higher, 0.4 um lower against the routing cells, and the cell that
+holds their north pins then reached into their blockages. The strap phase of
+15.67 um puts the edge back 0.6 um above the line, and band 6 routes with no
+overflow on any layer, with a wire demand of 479,625 tracks (41.7% of the
+derated capacity). Its worst setup slack on route estimates before repair is
+-0.67 ns and its hold slack -0.03 ns (5_groute/slack_before_repair.rpt).
