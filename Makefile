@@ -25,7 +25,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute final gds views power-sources signoff ci-place ci clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute eco final gds views power-sources signoff ci-place ci clean FORCE
 FORCE:
 
 all: gds views
@@ -105,11 +105,20 @@ $(BUILD)/stamp/droute: flow/droute.tcl flow/settings.tcl $(BUILD)/stamp/groute F
 $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 	$(OPENROAD) -log $(BUILD)/5_2_droute.log flow/droute.tcl
 
+# TIMING ECO ON THE ROUTED DATABASE
+# The routed wires are extracted and the last setup and hold misses repaired; only touched nets are routed again.
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/stamp/eco: flow/eco.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
+	$(call stamp,eco)
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
+	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
+	cat $(BUILD)/5_eco/slack*.rpt
+
 # FILL, FINAL DATABASE AND NETLIST
 final: $(BUILD)/6_final.odb
-$(BUILD)/stamp/final: flow/final.tcl flow/settings.tcl $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/final: flow/final.tcl flow/settings.tcl $(BUILD)/stamp/eco FORCE
 	$(call stamp,final)
-$(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_2_droute.odb
+$(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_3_eco.odb
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
 

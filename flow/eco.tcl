@@ -1,0 +1,148 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $build/5_2_droute.odb
+source flow/timing.tcl
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use $dont_use
+
+set reports $build/5_eco
+file mkdir $reports
+
+# EXTRACTED PARASITICS
+# The routed wires are extracted with the kit's rules and read for both corners, so that the repair sees the
+# delays that the routing gives and not the estimates of global route.
+proc extract {name} {
+    global rcx_rules reports
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $reports/$name.spef
+    read_spef -corner ss $reports/$name.spef
+    read_spef -corner ff $reports/$name.spef
+}
+proc slack_report {file} {
+    global reports
+    set out [open $reports/$file w]
+    puts $out [format "worst setup slack %.3f ns, tns %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    puts $out [format "worst hold slack %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    close $out
+}
+extract routed
+slack_report slack_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_ff_ends_before.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports/setup_ss_ends_before.rpt
+
+set block [ord::get_db_block]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup >= 0.0 && $hold >= 0.0} {
+    puts "ECO: no timing miss on the routed database, nothing changed"
+    write_db $build/5_3_eco.odb
+    exit
+}
+
+# STATE BEFORE THE CHANGE
+# Each instance's master and each net's pins are kept, so that only what the repair touched moves and is rerouted.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# Hold first, since hold buffers cost setup; then setup, which resizes cells and leaves hold alone.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin_route
+repair_timing -setup -repair_tns 100
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so that legalization moves only the cells that the repair added or resized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $name
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF TOUCHED NETS
+# A net whose pins changed, or whose cells moved or changed size, loses its wires and is routed again.
+set moved {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set moved [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set moved $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $moved] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+set out [open $reports/changes.rpt w]
+puts $out "[llength $changed] instances added or resized, [dict size $moved] nets touched, $destroyed wires destroyed"
+close $out
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE OF THE TOUCHED NETS
+set_routing_layers -signal $routing_layers -clock $clock_layers
+detailed_route -save_guide_updates -verbose 1 \
+    -droute_end_iter $droute_iterations -output_drc $reports/drc.rpt
+if {[check_antennas -report_file $reports/antenna_first.rpt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route -save_guide_updates -verbose 1 \
+        -droute_end_iter $droute_iterations -output_drc $reports/drc.rpt
+}
+check_antennas -report_file $reports/antenna.rpt
+global_connect
+
+extract repaired
+slack_report slack.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_ff_ends.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports/setup_ss_ends.rpt
+write_db $build/5_3_eco.odb
