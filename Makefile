@@ -25,7 +25,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute eco final gds views power-sources signoff ci-place ci clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute eco final gds picture views power-sources signoff ci-place ci clean FORCE
 FORCE:
 
 all: gds views
@@ -139,6 +139,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		-r $(FLOW_HOME)/util/def2stream.py >$(BUILD)/6_gds.log 2>&1 || (tail -20 $(BUILD)/6_gds.log; exit 1)
 	! grep -q 'ERROR' $(BUILD)/6_gds.log
 	mv -f $(BUILD)/6_final_new.gds $@
+
+# LAYOUT PICTURE
+# runs/layout.png is drawn by this target from the GDS and committed.
+picture: $(BUILD)/6_final_gds.png
+$(BUILD)/6_final_gds.png: $(BUILD)/6_final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py $< $@
 
 # HAND-OFF VIEWS
 views: $(BUILD)/views/limpet_ss.lib $(BUILD)/views/limpet_ff.lib

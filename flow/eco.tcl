@@ -37,8 +37,12 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_cou
 set block [ord::get_db_block]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup >= 0.0 && $hold >= 0.0} {
-    puts "ECO: no timing miss on the routed database, nothing changed"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set out [open $reports/slack_before.rpt a]
+puts $out "$electrical slew and capacitance misses"
+close $out
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+    puts "ECO: no timing or electrical miss on the routed database, nothing changed"
     write_db $build/5_3_eco.odb
     exit
 }
@@ -66,8 +70,11 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Hold first, since hold buffers cost setup; then setup, which resizes cells and leaves hold alone.
+# Slew and capacitance first, on the routed wires' delays (the first pass found 6,448 slew misses at ss that the
+# estimates of global route had not shown, runs/first-pass.rst); then hold, since hold buffers cost setup; then
+# setup, which resizes cells and leaves hold alone.
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $hold_margin_route
 repair_timing -setup -repair_tns 100
 

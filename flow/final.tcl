@@ -42,14 +42,3 @@ write_verilog -include_pwr_gnd $build/6_final_power.v
 sta::redirect_file_begin $reports/area.rpt
 report_design_area
 sta::redirect_file_end
-set wire [open $reports/wire.rpt w]
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire_db [$net getWire]
-    if {$wire_db ne "NULL"} {
-        set length [expr {$length + [$wire_db getLength]}]
-    }
-}
-puts $wire [format "signal wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-close $wire
