@@ -123,9 +123,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        where only side pins meet and the ring as the starting candidate.
      - floorplan runs at placement and global route
        (runs/routability-trial.rst): open. At 30% the band with wiring-only
-       edge strips came to 198 overflows at best (4 in the routing grid) and
-       362 with the flow as committed, against 12,777 for the best ring;
-       nothing routes at 48%. Listed as utilization and routability
+       edge strips and 60 um face gaps beside the corner-turn macros routes
+       globally with no overflow (band 6), against 12,777 for the best ring;
+       nothing routes at 48%, and detailed routing does not yet end clean.
+       Listed as utilization and routability
    * - DR-14
      - serious
      - A north row facing only south leaves 42 pins of each averaging macro
@@ -133,15 +134,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - Every averaging macro gets logic and clock on both faces.
      - global-route overflow (runs/routability-trial.rst): every face that
        looks at the core edge has a 35 um strip that carries wires only, so
-       no logic stands behind a macro. Open while global route overflows, now
-       at the west edge's two channels
+       no logic stands behind a macro. Global route has no overflow in
+       band 6; open until detailed routing ends clean
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
        density.
      - Regions are sized at about 60% before the tree and repair. The band
        leaves the logic in one piece.
-     - placement density map: peak 100 um bin 0.66 in the band at 30%, no
+     - placement density map: peak 100 um bin 0.63 in band 6 at 30%, no
        bin over 80% (runs/routability-trial.rst)
    * - DR-16
      - serious
@@ -149,8 +150,8 @@ has not yet passed is listed as open in the README and in signoff/pending.
        insertion against 3.5 ns.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
-     - clock report: 3.42 ns at placement (runs/clock-tree.rst), open
-       until the routed database
+     - clock report: 3.42 ns at placement (runs/clock-tree.rst) and
+       3.867 ns on the first routed database (runs/first-pass.rst): open
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -159,7 +160,8 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - The three muxes stand together in the hub on matched scan_clk routes.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
      - clock report in shift mode: scan_clk skew 0.37 ns at placement
-       (runs/clock-tree.rst), open until the routed database
+       (runs/clock-tree.rst) and 0.700 ns at ss on the first routed database
+       (runs/first-pass.rst): open
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build directory. Figures at placement rest on the SRAMs' typical
-view with a 10% derate, so every slack involving a macro is an estimate. WNS and TNS are the worst clock's, and
-cell area is the design area less the macros. The records of the later rows are `routability-trial.rst` and
-`clock-tree.rst`. One preview run has started detailed routing without finishing it.
+Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
+frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
+macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
+records of the later rows are `routability-trial.rst`, `clock-tree.rst` and `first-pass.rst`. One preview run
+started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,11 @@ cell area is the design area less the macros. The records of the later rows are 
      - 192, 28 in the grid, all inside the corner-turn macros' north edges
      - not run
      - 618,639
+   * - band 6: the flow of c1d1bd3 to global route, then a four-iteration scratch detailed route, fill, GDS and views (first pass)
+     - GDS and a whole sign-off run (runs/first-pass.rst)
+     - +1.97 (placement), +0.24 (route estimate after repair), +0.207 (sign-off, ss, func)
+     - 0.00
+     - -0.05 (route estimate after repair), +0.036 (sign-off, ff, func)
+     - 0
+     - 3,081 after four iterations; the flow's stage stood at 760 after ten when stopped
+     - 663,322 (after global-route repair)

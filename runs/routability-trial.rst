@@ -418,8 +418,8 @@ face looks at the west edge), and all 70 west ports.
 The floorplan now sizes the band's height with the 60 um face gap on both
 sides of the turned macros. The core grows from 2,288.04 x 1,634.72 um to
 2,288.04 x 1,683.68 um (ratio 1.36), and the channels beside the corner-turn
-macros to 69 and 65 um. Both runs start from the synthesized netlist of
-c58ef62 at 8 threads.
+macros to 69 and 65 um. Both runs start from a copy of the fourth band
+run's synthesized netlist (the frozen RTL of c58ef62) and run at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +448,22 @@ holds their north pins then reached into their blockages. The strap phase of
 overflow on any layer, with a wire demand of 479,625 tracks (41.7% of the
 derated capacity). Its worst setup slack on route estimates before repair is
 -0.67 ns and its hold slack -0.03 ns (5_groute/slack_before_repair.rpt).
+
+Detailed routing of band 6
+--------------------------
+
+Band 6's global route, timing repair and antenna repair passed (setup
++0.24 ns and hold -0.05 ns on route estimates, 5_groute/slack.rpt; six
+diodes), and the flow's detailed-route stage ran on it at 14 threads with
+its limit of 64 iterations. The first pass took about 22 minutes and each of
+the nine iterations after it 4 to 14 minutes. The violations after each
+were::
+
+    45,754  27,485  25,288  8,296  3,081  1,652  1,090  924  791  760
+
+After the ninth, 221 of the 760 were met4 spacing, 273 met1 shorts and 123
+met1 spacing; the other layers held 141. The tenth iteration had run 18
+minutes without ending when the run was stopped, because at that pace the
+stage could not end in the time left for sign-off. The router's
+intermediate states are not written, so where the 760 lie is not known from
+this run.
