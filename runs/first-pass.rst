@@ -18,8 +18,12 @@ How the database was built
   (routability-trial.rst, Detailed routing of band 6), so a scratch copy of
   it ran four iterations at 15 threads and reported antennas without
   repairing them. It left 3,081 violations.
-- ECO stage: not run (it was written in this pass, 589e6ce, and has not yet
-  run on a routed database).
+- ECO stage: not run (it was written in this pass, 589e6ce and 471244e).
+  Only its first part, extraction and the miss counts, ran on this routed
+  database afterwards, in a scratch copy that stops before the repair, at 2
+  threads: worst setup +0.428 ns and hold -0.022 ns with both corners in one
+  session, and 4,826 slew and capacitance misses against the SDC's limits.
+  The repair and the reroute of touched nets have not run.
 - Fill, final database and netlist: flow/final.tcl of 589e6ce; the wire
   report at its end failed after the database, DEF and netlists were
   written, and was then removed from the script. GDS: ``make gds``. Hand-off
