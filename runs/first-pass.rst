@@ -14,7 +14,7 @@ How the database was built
   routability-trial.rst), 8 threads. Global route ended with no overflow;
   after repair, setup +0.24 ns and hold -0.05 ns on route estimates.
 - Detailed route: not the flow's stage as committed. The stage with its
-  limit of 64 iterations stalled near 760 violations after ten iterations
+  limit of 64 iterations still had 760 violations after ten iterations
   (routability-trial.rst, Detailed routing of band 6), so a scratch copy of
   it ran four iterations at 15 threads and reported antennas without
   repairing them. It left 3,081 violations.
