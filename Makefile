@@ -25,7 +25,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn gpl place scan cts groute droute eco final gds picture views power-sources signoff ci-place ci clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place scan cts shift groute droute eco final gds picture views power-sources signoff ci-place ci clean FORCE
 FORCE:
 
 all: gds views
@@ -91,11 +91,19 @@ $(BUILD)/stamp/cts: flow/cts.tcl flow/timing.tcl flow/parasitics.tcl flow/settin
 $(BUILD)/5_cts.odb: $(BUILD)/stamp/cts $(BUILD)/4_scan.odb
 	$(OPENROAD) -log $(BUILD)/5_cts.log flow/cts.tcl
 
+# SHIFT-MODE HOLD REPAIR
+shift: $(BUILD)/5_shift.odb
+$(BUILD)/stamp/shift: flow/shift_hold.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl constraints/shift.sdc $(BUILD)/stamp/cts FORCE
+	$(call stamp,shift)
+$(BUILD)/5_shift.odb: $(BUILD)/stamp/shift $(BUILD)/5_cts.odb
+	$(OPENROAD) -log $(BUILD)/5_shift.log flow/shift_hold.tcl
+	cat $(BUILD)/5_shift/hold.rpt | head -4
+
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
 groute: $(BUILD)/5_1_groute.odb
-$(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/cts FORCE
+$(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/shift FORCE
 	$(call stamp,groute)
-$(BUILD)/5_1_groute.odb: $(BUILD)/stamp/groute $(BUILD)/5_cts.odb
+$(BUILD)/5_1_groute.odb: $(BUILD)/stamp/groute $(BUILD)/5_shift.odb
 	$(OPENROAD) -log $(BUILD)/5_1_groute.log flow/groute.tcl
 
 # DETAILED ROUTE

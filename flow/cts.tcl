@@ -222,8 +222,7 @@ foreach inst $gates {
 
 # LEGALIZE TRUNK
 set reach {1000 200}
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_detail_padding
 detailed_placement -max_displacement $reach
 foreach inst [$block getInsts] {
     if {[string match *_trunk_* [$inst getName]] || [string match scan_clk_* [$inst getName]]} {
@@ -793,7 +792,7 @@ detailed_placement -max_displacement $reach
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

@@ -74,7 +74,7 @@ foreach net [$block getNets] {
 # estimates of global route had not shown, runs/first-pass.rst); then hold, since hold buffers cost setup; then
 # setup, which resizes cells and leaves hold alone.
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -hold -hold_margin $hold_margin_route
 repair_timing -setup -repair_tns 100
 
@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_detail_padding
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -15,7 +15,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 
 # GLOBAL PLACEMENT
 # A site of padding beside every cell spreads free space evenly among the logic, so that the buffers which repair adds
-# after this stage land next to their nets. Detailed placement drops the padding again.
+# after this stage land next to their nets. Detailed placement keeps it (settings.tcl).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -right $global_padding
 global_placement -skip_io -density $place_density

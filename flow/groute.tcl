@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/5_cts.odb
+read_db $build/5_shift.odb
 source flow/timing.tcl
 source flow/parasitics.tcl
 set ::clock_tree_built 1
@@ -18,8 +18,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_detail_padding
 
 # GLOBAL ROUTE
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
@@ -36,7 +35,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack_before_repair.rpt
 report_worst_slack -min >> $reports/slack_before_repair.rpt
 global_route -start_incremental
-repair_design
+repair_design_all_nets -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_route
 detailed_placement

@@ -30,8 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Where the placer packs cells tighter than the rows allow, the legalizer needs more than its default reach
 # (500 sites, 100 rows), so the reach is doubled.
 set reach {1000 200}
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_detail_padding
 detailed_placement -max_displacement $reach
 
 # REPAIR AFTER LEGALIZATION

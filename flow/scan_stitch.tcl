@@ -486,10 +486,10 @@ foreach lockup $lockups {
 }
 close $report
 
-# SCAN ENABLE TREE
-# The timer holds scan_en constant in functional mode, so repair_design leaves its fanout alone, and the
-# tree is built here. Sinks are grouped into tiles of at most 32 under a buf_4, those buffers in groups
-# of 8 under a buf_8, and so on up to one root buffer.
+# SCAN CONTROL TREES
+# The timer holds scan_en constant in functional mode, so repair_design leaves its fanout alone, and the tree is
+# built here. Sinks are grouped into tiles of at most 32 under a buf_4, those buffers
+# in groups of 8 under a buf_8, and so on up to one root buffer.
 proc clusters {items size} {
     set count [llength $items]
     set columns [expr {max(1, int(ceil(sqrt($count / double($size)))))}]
@@ -505,56 +505,65 @@ proc clusters {items size} {
     return $groups
 }
 
-set items {}
-foreach iterm [loads $scan_en] {
-    lassign [center [$iterm getInst]] x y
-    lappend items [list $iterm $x $y]
-}
-set level 0
-set size 32
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set enable_buffers 0
-while {1} {
-    set groups [expr {[llength $items] <= 8 ? [list $items] : [clusters $items $size]}]
-    set next {}
-    set index 0
-    foreach group $groups {
-        set name scan_en_buffer_${level}_$index
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block scan_en_${level}_$index]
-        [$buffer findITerm X] connect $net
-        set x 0.0
-        set y 0.0
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $net
-            set x [expr {$x + [lindex $item 1] / [llength $group]}]
-            set y [expr {$y + [lindex $item 2] / [llength $group]}]
-        }
-        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr index
-        incr enable_buffers
+# Returns the number of buffers and of levels.
+proc control_tree {net prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set items {}
+    foreach iterm [loads $net] {
+        lassign [center [$iterm getInst]] x y
+        lappend items [list $iterm $x $y]
     }
-    if {[llength $groups] == 1} break
-    set items $next
-    set size 8
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-    incr level
+    if {![llength $items]} {
+        error "[$net getName] has no loads to buffer"
+    }
+    set level 0
+    set size 32
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    set buffers 0
+    while {1} {
+        set groups [expr {[llength $items] <= 8 ? [list $items] : [clusters $items $size]}]
+        set next {}
+        set index 0
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $master ${prefix}_buffer_${level}_$index]
+            set branch [odb::dbNet_create $block ${prefix}_${level}_$index]
+            [$buffer findITerm X] connect $branch
+            set x 0.0
+            set y 0.0
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $branch
+                set x [expr {$x + [lindex $item 1] / [llength $group]}]
+                set y [expr {$y + [lindex $item 2] / [llength $group]}]
+            }
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+            incr buffers
+        }
+        if {[llength $groups] == 1} break
+        set items $next
+        set size 8
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+        incr level
+    }
+    [lindex $next 0 0] connect $net
+    return [list $buffers [expr {$level + 1}]]
 }
-[lindex $next 0 0] connect $scan_en
+
+set enable_tree [control_tree $scan_en scan_en]
 
 # LEGALIZATION
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_detail_padding
 detailed_placement
 global_connect
 check_placement -verbose
 
 set report [open $reports/chains.rpt a]
-puts $report [format "scan_en tree %d buffers in %d levels" $enable_buffers [expr {$level + 1}]]
+puts $report [format "scan_en tree %d buffers in %d levels" {*}$enable_tree]
 close $report
 
 write_db $build/4_scan.odb

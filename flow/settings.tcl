@@ -126,6 +126,30 @@ set strap5_offset 15.67
 # so the target leaves room for repair and the tree without packing the logic (runs/routability-trial.rst).
 set place_density 0.56
 set global_padding 1      ;# sites right of each cell in global placement, kept free for repair buffers
+# Detailed placement keeps that site. With it dropped, repair buffers filled the gaps, and the first detailed route
+# left 2,425 met1 shorts and spacing violations in the densest logic, where the router found no met1 access to
+# neighbouring pins (runs/first-pass.rst).
+set detail_padding 1
+
+# Every legalization uses the same padding. conb_1 beside some cells breaks the kit's npc.2 rule.
+proc set_detail_padding {} {
+    set_placement_padding -global -left 0 -right $::detail_padding
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
+# Both SDCs hold scan_mode by case analysis and the functional one scan_en too, and repair_design passes nets that
+# the timer holds constant, so the first pass left the scan_mode net unbuffered (7.6 ns of slew at ss) and the
+# scan-out gates driving the south pins unrepaired (412 fF). Electrical repair therefore runs with the case
+# analysis lifted, and sets it again as the functional SDC has it.
+proc repair_design_all_nets {args} {
+    if {[file tail $::env(SDC)] ne "func.sdc"} {
+        error "repair_design_all_nets restores the functional mode's case analysis, but the SDC is $::env(SDC)"
+    }
+    set held [get_ports {scan_mode scan_en}]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis 0 $held
+}
 set scan_chains 8
 set scan_length 1000
 
@@ -143,6 +167,7 @@ set cluster_diameter 300.0
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_wire_layers {met3 met4}
 set hold_margin 0.1
+set shift_hold_margin 0.2     ;# shift mode is repaired on placement estimates only, before global route
 set node_fanout 5             ;# loads on one H-tree node
 set root_fanout 8             ;# loads on a root below its gate
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
@@ -154,13 +179,20 @@ set leaf_size 30              ;# sinks on a leaf buffer before it is halved
 # GLOBAL ROUTE
 set routing_layers met1-met4
 set clock_layers met3-met4
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# met1 and met2 keep most of their tracks for pin access: with 0.45 and 0.35 the first detailed route was left with
+# 2,425 met1 violations where met1 carried 45% of the global route's demand and met4 28% (runs/first-pass.rst).
+set layer_adjustment {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set repair_margin 15     ;# percent of the slew and capacitance limits kept free by repair on route estimates
 set congestion_iterations 50
 set hold_margin_route 0.05
 set antenna_margin 30
 
 # DETAILED ROUTE
-set droute_iterations 64
+# The router stops early once clean. On the first routed database its violations fell from 45,754 to 760 over ten
+# iterations, of 22 minutes for the first and 4 to 14 for each after it at 14 threads (runs/routability-trial.rst),
+# so twelve iterations keep a full build to GDS within an afternoon. What is left over is reported, and the ECO
+# stage's detailed route starts from it.
+set droute_iterations 12
 
 # FILL AND VIEWS
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
