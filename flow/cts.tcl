@@ -444,6 +444,7 @@ foreach net $branch_nets {
     }
 }
 close $split_report
+set_detail_padding
 detailed_placement -max_displacement $reach
 write_db $reports/trees.odb
 
@@ -600,6 +601,7 @@ foreach net $branch_nets {
     }
 }
 puts "leaf split: $leaf_count leaves halved"
+set_detail_padding
 detailed_placement -max_displacement $reach
 
 # BRANCH BALANCE
@@ -785,6 +787,7 @@ set balance_report [open $reports/balance.rpt a]
 puts $balance_report [format "%d leaf buffers, %d buffers added in front of them at %.3f ns a step" \
     [dict size $leaves] $leaf_pads $step]
 close $balance_report
+set_detail_padding
 detailed_placement -max_displacement $reach
 
 # TIMING REPAIR
@@ -797,6 +800,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
+set_detail_padding
 detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement -verbose

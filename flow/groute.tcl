@@ -38,6 +38,7 @@ global_route -start_incremental
 repair_design_all_nets -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_route
+set_detail_padding
 detailed_placement
 file delete -force $reports/congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt

@@ -131,10 +131,21 @@ set global_padding 1      ;# sites right of each cell in global placement, kept 
 # neighbouring pins (runs/first-pass.rst).
 set detail_padding 1
 
-# Every legalization uses the same padding. conb_1 beside some cells breaks the kit's npc.2 rule.
+# Every legalization uses the same padding. conb_1 beside some cells breaks the kit's npc.2 rule. Cells that the
+# legalizer may not move (the clock hub, the trunks, and unchanged cells in the ECO) get none, since the hub's cells
+# abut by design and the placement check would fail on them. Call it again whenever such a status changes.
 proc set_detail_padding {} {
     set_placement_padding -global -left 0 -right $::detail_padding
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+            lappend fixed [$inst getName]
+        }
+    }
+    if {[llength $fixed]} {
+        set_placement_padding -instances [get_cells $fixed] -left 0 -right 0
+    }
 }
 
 # Both SDCs hold scan_mode by case analysis and the functional one scan_en too, and repair_design passes nets that
@@ -167,7 +178,7 @@ set cluster_diameter 300.0
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_wire_layers {met3 met4}
 set hold_margin 0.1
-set shift_hold_margin 0.2     ;# shift mode is repaired on placement estimates only, before global route
+set shift_hold_margin 0.05    ;# as at global route; 0.2 put 1,064 buffers on scan paths of 0.05 to 0.2 ns
 set node_fanout 5             ;# loads on one H-tree node
 set root_fanout 8             ;# loads on a root below its gate
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
