@@ -116,11 +116,13 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed wires are extracted and the last setup and hold misses repaired; only touched nets are routed again.
 eco: $(BUILD)/5_3_eco.odb
-$(BUILD)/stamp/eco: flow/eco.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/eco: flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
 	$(call stamp,eco)
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
+	EXTRACT_DB=$(BUILD)/5_2_droute.odb EXTRACT_NAME=routed $(OPENROAD) -log $(BUILD)/5_3_extract_routed.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
-	cat $(BUILD)/5_eco/slack*.rpt
+	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_NAME=repaired $(OPENROAD) -log $(BUILD)/5_3_extract_repaired.log flow/extract.tcl
+	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_repaired.rpt
 
 # FILL, FINAL DATABASE AND NETLIST
 final: $(BUILD)/6_final.odb

@@ -34,14 +34,17 @@ if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack_before_repair.rpt
 report_worst_slack -min >> $reports/slack_before_repair.rpt
-global_route -start_incremental
+# The repair's own reroutes may pass through congestion (GRT-0232 stopped one run), since the end of the
+# incremental route below runs the congestion iterations and fails on any overflow that is left.
+global_route -start_incremental -allow_congestion
 repair_design_all_nets -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_route
 set_detail_padding
 detailed_placement
 file delete -force $reports/congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/congestion_repair.rpt
 if {[file exists $reports/congestion_repair.rpt] && [file size $reports/congestion_repair.rpt] > 0} {
     error "global route after repair ends with overflow, see $reports/congestion_repair.rpt"
 }
