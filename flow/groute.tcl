@@ -37,7 +37,7 @@ report_worst_slack -min >> $reports/slack_before_repair.rpt
 # The repair's own reroutes may pass through congestion (GRT-0232 stopped one run), since the end of the
 # incremental route below runs the congestion iterations and fails on any overflow that is left.
 global_route -start_incremental -allow_congestion
-repair_design_all_nets -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design_all_nets
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_route
 set_detail_padding
