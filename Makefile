@@ -116,13 +116,21 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed wires are extracted and the last setup and hold misses repaired; only touched nets are routed again.
 eco: $(BUILD)/5_3_eco.odb
+# ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
+ECO ?= run
 $(BUILD)/stamp/eco: flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
-	$(call stamp,eco)
+	$(call stamp,eco $(ECO))
+ifeq ($(ECO),skip)
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
+	cp $(BUILD)/5_2_droute.odb $@
+	@echo "ECO stage skipped (ECO=skip)" | tee $(BUILD)/5_3_eco.log
+else
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 	EXTRACT_DB=$(BUILD)/5_2_droute.odb EXTRACT_NAME=routed $(OPENROAD) -log $(BUILD)/5_3_extract_routed.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_NAME=repaired $(OPENROAD) -log $(BUILD)/5_3_extract_repaired.log flow/extract.tcl
 	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_repaired.rpt
+endif
 
 # FILL, FINAL DATABASE AND NETLIST
 final: $(BUILD)/6_final.odb

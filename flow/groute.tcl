@@ -30,25 +30,10 @@ if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt]
     error "global route ends with overflow, see $reports/congestion.rpt"
 }
 
-# TIMING REPAIR ON ROUTE ESTIMATES
-estimate_parasitics -global_routing
-report_worst_slack -max > $reports/slack_before_repair.rpt
-report_worst_slack -min >> $reports/slack_before_repair.rpt
-# The repair's own reroutes may pass through congestion (GRT-0232 stopped one run), since the end of the
-# incremental route below runs the congestion iterations and fails on any overflow that is left.
-global_route -start_incremental -allow_congestion
-repair_design_all_nets
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_route
-set_detail_padding
-detailed_placement
-file delete -force $reports/congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports/congestion_repair.rpt
-if {[file exists $reports/congestion_repair.rpt] && [file size $reports/congestion_repair.rpt] > 0} {
-    error "global route after repair ends with overflow, see $reports/congestion_repair.rpt"
-}
-
+# NO REPAIR ON ROUTE ESTIMATES
+# Repair is left to the tree stage (placement estimates) and the ECO stage (extracted wires). Here, with
+# incremental routing, every net that repair_design changed re-ran the router's congestion iterations, and its
+# first pass had not ended after 25 minutes.
 # ANTENNAS
 # The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too.
 repair_antennas -iterations 5 -ratio_margin $antenna_margin
