@@ -80,7 +80,7 @@ proc buffer_chain {net loads points prefix cell} {
         set out [odb::dbNet_create $block ${prefix}_${index}_out]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $out
+        [$buffer findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] connect $out
         lassign $point x y
         set x [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}]
         set y [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
@@ -110,6 +110,16 @@ proc trunk_points {from to} {
     return $points
 }
 
+# Two inverters at a third and two thirds of the way, the second kept beyond the first after any slide.
+proc inverter_points {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set first [clear_of_macros $from $to [list [expr {$x0 + ($x1 - $x0) / 3.0}] [expr {$y0 + ($y1 - $y0) / 3.0}]]]
+    set t [expr {max(2.0 / 3.0, [distance $from $first] / [distance $from $to] + 0.5 * (1.0 - [distance $from $first] / [distance $from $to]))}]
+    set second [clear_of_macros $from $to [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]]
+    return [list $first $second]
+}
+
 # CLOCK HUB
 # The root muxes are taken up to mux2_8, which passes the clock 0.08 ns sooner at ss into the gates' load.
 set mux_core [find_inst u_mux_core*u_mux]
@@ -126,12 +136,20 @@ set row_height 2.72
 
 # FUNCTIONAL TRUNKS
 # Each functional clock runs from its pin to its root mux through evenly spaced buffers on the straight line.
+# clk_core runs through two inverters instead, which hand the mux a 0.11 ns edge in place of 0.26 ns and bring
+# every clk_core sink 0.08 ns sooner at ss.
 set trunk_report [open $reports/trunk.rpt w]
 foreach {port mux} [list clk_core $mux_core clk_cfg $mux_cfg clk_host $mux_host] {
     set from [port_location $port]
     set to [inst_location $mux]
-    set points [trunk_points $from $to]
-    buffer_chain [$block findNet $port] [list [$mux findITerm A0]] $points ${port}_trunk $trunk_buffer
+    if {$port eq "clk_core"} {
+        set points [inverter_points $from $to]
+        set cell $trunk_inverter
+    } else {
+        set points [trunk_points $from $to]
+        set cell $trunk_buffer
+    }
+    buffer_chain [$block findNet $port] [list [$mux findITerm A0]] $points ${port}_trunk $cell
     puts $trunk_report [format "%-9s pin at %7.1f %7.1f, root mux at %7.1f %7.1f, %5.0f um" $port {*}$from {*}$to [distance $from $to]]
     set last $from
     foreach point $points {
@@ -373,14 +391,67 @@ foreach net $branch_nets {
 }
 puts "macro clock pins: $macro_count buffered"
 
+# LEAF SPLIT
+# A leaf buffer with 50 flops takes 0.5 ns at ss. Leaf buffers with more than leaf_size sinks are halved along
+# the longer side of their sinks, each half driven by a copy at its middle. Leaves are halved before the wide
+# nodes are split, because each half adds a load to its node.
+set leaf_count 0
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
+        set loads {}
+        foreach iterm [$node getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $leaf_size} continue
+        if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
+        set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+        set half [expr {[llength $ordered] / 2}]
+        set master [$driver getMaster]
+        set twin [odb::dbInst_create $block $master [$driver getName]_half]
+        set twin_net [odb::dbNet_create $block [$node getName]_half]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        foreach iterm [lrange $ordered $half end] {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        foreach inst [list $driver $twin] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                lassign [inst_location [$iterm getInst]] ix iy
+                set x [expr {$x + $ix / [llength $group]}]
+                set y [expr {$y + $iy / [llength $group]}]
+            }
+            $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+                [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+            $inst setPlacementStatus PLACED
+        }
+        incr leaf_count
+    }
+}
+puts "leaf split: $leaf_count leaves halved"
+set_detail_padding
+detailed_placement -max_displacement $reach
+
 # SPLIT WIDE NODES
 # The last level of each H-tree drives up to 20 leaf buffers spread over a quarter of the die, about 0.5 pF at
 # 0.75 ns and 0.8 ns slew. Such a node is halved along the longer side of its loads until no buffer drives more
 # than node_fanout of them, each part driven by a copy of the buffer at its middle. Nodes are visited from the
 # leaves up, so that a root sees the copies below it. Copies of a root stay below its gate and load it, so a root
-# is split only beyond root_fanout.
+# is split only beyond root_fanout, or while its loads lie more than root_reach from it in sum. Without the
+# second rule the ungated SRAM root drives the halves of its two nodes at the four corners of the die (0.82 pF
+# and 0.79 ns of slew at ss).
 proc split_node {node report} {
-    global node_fanout root_fanout dbu
+    global node_fanout root_fanout root_reach dbu
     set block [ord::get_db_block]
     set driver ""
     set loads {}
@@ -393,7 +464,14 @@ proc split_node {node report} {
     }
     set at_root [expr {[[$driver findITerm A] getNet] in $::branch_nets}]
     set limit [expr {$at_root ? $root_fanout : $node_fanout}]
-    if {[llength $loads] <= $limit || [llength $loads] != [llength [$node getITerms]] - 1} return
+    if {[llength $loads] < 2 || [llength $loads] != [llength [$node getITerms]] - 1} return
+    lassign [inst_location $driver] root_x root_y
+    set length 0.0
+    foreach iterm $loads {
+        lassign [inst_location [$iterm getInst]] x y
+        set length [expr {$length + abs($x - $root_x) + abs($y - $root_y)}]
+    }
+    if {[llength $loads] <= $limit && (!$at_root || $length <= $root_reach)} return
     set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
     set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -411,7 +489,6 @@ proc split_node {node report} {
         $iterm disconnect
         $iterm connect $twin_net
     }
-    lassign [inst_location $driver] root_x root_y
     foreach inst [list $driver $twin] group $groups {
         set x 0.0
         set y 0.0
@@ -489,10 +566,11 @@ proc pair_inverters {inst siblings} {
     global pair_fanout pair_inverter
     lassign [buffer_loads $inst] loads sinks
     if {$sinks > 0 || [llength $loads] == 0 || [llength $loads] > $pair_fanout || $siblings > $pair_fanout - 1} {
+        set count 0
         foreach load $loads {
-            pair_inverters $load [llength $loads]
+            incr count [pair_inverters $load [llength $loads]]
         }
-        return 0
+        return $count
     }
     set below {}
     foreach load $loads {
@@ -553,62 +631,14 @@ if {$odd > 0} {
     error "$odd clock sinks behind an odd number of inverters"
 }
 
-# LEAF SPLIT
-# A leaf buffer with 50 flops takes 0.5 ns at ss. Leaf buffers with more than leaf_size sinks are halved along
-# the longer side of their sinks, each half driven by a copy at its middle. Inverting leaves are left whole,
-# since their input load is five times a buffer's.
-set leaf_count 0
-foreach net $branch_nets {
-    foreach node [tree_nets $net] {
-        set driver [driver_of $node]
-        if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
-        set loads {}
-        foreach iterm [$node getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] <= $leaf_size} continue
-        if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
-        set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
-        set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
-        set half [expr {[llength $ordered] / 2}]
-        set master [$driver getMaster]
-        set twin [odb::dbInst_create $block $master [$driver getName]_half]
-        set twin_net [odb::dbNet_create $block [$node getName]_half]
-        $twin_net setSigType CLOCK
-        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-        [$twin findITerm X] connect $twin_net
-        foreach iterm [lrange $ordered $half end] {
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        foreach inst [list $driver $twin] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-            set x 0.0
-            set y 0.0
-            foreach iterm $group {
-                lassign [inst_location [$iterm getInst]] ix iy
-                set x [expr {$x + $ix / [llength $group]}]
-                set y [expr {$y + $iy / [llength $group]}]
-            }
-            $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
-                [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
-            $inst setPlacementStatus PLACED
-        }
-        incr leaf_count
-    }
-}
-puts "leaf split: $leaf_count leaves halved"
-set_detail_padding
-detailed_placement -max_displacement $reach
-
 # BRANCH BALANCE
 # The tree builder balances each branch on its own. Every branch, clk_cfg and clk_host included, is measured at ss
 # and gets clock buffers in front of its root buffer until its latest sink comes within a step of the latest
 # clk_core sink. A round times the whole block, so the first buffer measures the step and two more rounds add
-# the rest.
+# the rest. Arrivals are counted from each clock's root mux, because in shift mode scan_clk reaches the three
+# muxes together while the functional trunks differ in delay. The gated branches are left to the leaf
+# balance, since a buffer behind a gate would take its roots' load off that gate alone and widen the spread of
+# the gate outputs.
 set_propagated_clock [all_clocks]
 
 proc time_block {} {
@@ -641,18 +671,19 @@ proc root_input {net} {
     }
 }
 
-# {branch net time} for every flop and macro clock pin, late at ss
+# {branch net time} for every flop and macro clock pin, late at ss, counted from the root mux of its clock
 proc sink_arrivals {} {
-    global branch_of clock_of
+    global branch_of clock_of mux_arrival
     set found {}
     foreach pin [all_registers -clock_pins] {
         if {[string match *dlclkp* [[[$pin instance] cell] name]]} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $branch_of [[$iterm getNet] getName]]} continue
         set branch [dict get $branch_of [[$iterm getNet] getName]]
-        set time [late_arrival $pin [dict get $clock_of $branch]]
+        set clock [dict get $clock_of $branch]
+        set time [late_arrival $pin $clock]
         if {$time ne ""} {
-            lappend found [list $branch [$iterm getNet] $time]
+            lappend found [list $branch [$iterm getNet] [expr {$time - [dict get $mux_arrival $clock]}]]
         }
     }
     return $found
@@ -665,6 +696,10 @@ foreach net $branch_nets {
     }
 }
 time_block
+set mux_arrival {}
+foreach mux [list $mux_core $mux_cfg $mux_host] clock {clk_core clk_cfg clk_host} {
+    dict set mux_arrival $clock [late_arrival [get_pins [$mux getName]/X] $clock]
+}
 set arrivals {}
 set core_latest 0.0
 foreach sink [sink_arrivals] {
@@ -701,6 +736,7 @@ foreach round {1 2 3} {
     set changed 0
     foreach net $branch_nets {
         set branch [$net getName]
+        if {[string match *dlclkp* [[[driver_of $net] getMaster] getName]]} continue
         set pin [get_pins [dict get $root $branch]]
         set gained [expr {[late_arrival $pin [dict get $clock_of $branch]] - [dict get $start $branch]}]
         set missing [expr {[dict get $shift $branch] - $gained}]
@@ -743,17 +779,19 @@ close $balance_report
 
 # LEAF BALANCE
 # Leaves of one tree still differ by up to 0.8 ns, since the clusters hold from 12 to 50 flops and no dummy loads
-# even them out. Every leaf buffer whose latest sink is early by a step or more gets
-# that many buffers in front of it, in two rounds, so that the leaves of all three clocks end near the latest
+# even them out. Every leaf buffer whose latest sink is early by half a step or more gets the nearest whole number
+# of buffers in front of it, in two rounds, so that the leaves of all three clocks end within a step of the latest
 # clk_core sink. The target is set half a step below that sink, once, because a first buffer behind a slow node
-# takes up to 0.37 ns and the leaves it pads would otherwise end past the latest sink.
+# takes up to 0.37 ns and the leaves it pads would otherwise end past the latest sink. The step is the largest
+# branch step, because a buffer in front of an inverting leaf adds about 0.29 ns, and the median of the branch
+# steps (0.22 ns on the first placement with scan chains) padded too many leaves.
 set steps {}
 dict for {branch count} $added {
     if {$count > 0} {
         lappend steps [pad_step $branch]
     }
 }
-set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+set step [tcl::mathfunc::max {*}$steps]
 set leaf_pads 0
 set target ""
 foreach round {1 2} {
@@ -774,7 +812,7 @@ foreach round {1 2} {
         set target [expr {$core_latest - $step / 2}]
     }
     dict for {name latest} $leaves {
-        set count [expr {int(floor(($target - $latest) / $step))}]
+        set count [expr {int(round(($target - $latest) / $step))}]
         if {$count <= 0} continue
         set input [[$block findInst $name] findITerm A]
         buffer_chain [$input getNet] [list $input] [lrepeat $count [inst_location [$input getInst]]] \

@@ -171,6 +171,7 @@ set scan_excluded {u_out.u_fifo.memory*}
 # CLOCK TREE
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 600.0      ;# one buffer on a trunk of up to 1.35 mm
+set trunk_inverter sky130_fd_sc_hd__clkinv_16    ;# clk_core trunk, two of them
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cluster_size 50           ;# flops a leaf buffer
@@ -180,7 +181,8 @@ set clock_wire_layers {met3 met4}
 set hold_margin 0.1
 set shift_hold_margin 0.05    ;# as at global route; 0.2 put 1,064 buffers on scan paths of 0.05 to 0.2 ns
 set node_fanout 5             ;# loads on one H-tree node
-set root_fanout 8             ;# loads on a root below its gate
+set root_fanout 4             ;# loads on a root below its gate
+set root_reach 2500.0         ;# summed distance from a root to its loads, um
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
 set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16

@@ -194,3 +194,81 @@ Nothing here is routed, so every figure is a placement estimate, and the
 insertion margin is 79 to 95 ps. Flop clock-pin slew at tt misses 150 ps on
 13 to 155 pins. Both stand in signoff/pending (clock_insertion, until the
 clock report runs on a routed database).
+
+Tree rework on the band placement
+---------------------------------
+
+On the first routed database the clock report found clk_core at 3.215 /
+3.446 / 3.867 ns (min / mean / max) at ss with OCV, skew 0.652 ns, and
+scan_clk skew 0.700 ns in shift mode (first-pass.rst). We traced the late
+and early groups on the same placement with scan chains (build trG,
+4_scan.odb), with the tree built by flow/cts.tcl and placement estimates.
+
+- The eight averaging macros' clock pins were the latest sinks once routed.
+  The ungated SRAM root, a clkinv_16 in the hub, drove four nodes at the
+  die's corners (0.82 pF, 0.79 ns of slew, 0.60 ns), because the wide-node
+  split had moved about 600 um of wire onto the root net, and the root was
+  split by load count only.
+- The latest flops (u_cal.entry[18] and [19]) sat behind a root copy that
+  drove seven nodes over 589 x 547 um (0.61 ns) and nodes that the leaf
+  split, which ran after the wide-node split, had loaded again to seven to
+  nine buffers (0.67 ns).
+- The earliest leaves (2.94 ns) were never padded, since the leaf balance
+  counted whole steps below a target half a step short of the latest sink.
+- In shift mode scan_clk reaches the three root muxes together, but the
+  clk_cfg and clk_host trees had been balanced from their own pins, so the
+  clk_cfg tree came 0.15 ns early.
+
+The script now halves leaves before it splits wide nodes, splits a root
+also while its loads lie more than 2,500 um from it in sum (root_reach) and
+beyond four loads (root_fanout), drives the clk_core trunk with two
+clkinv_16 in place of one clkbuf_16, counts branch and leaf balance from
+each clock's root mux, pads no gated branch between its gate and its roots,
+and rounds leaf pads to the nearest step of the largest measured branch
+step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement estimates, ss with OCV
+     - before
+     - after
+     - limit
+   * - clk_core insertion min / mean / max (ns)
+     - 2.947 / 3.116 / 3.363
+     - 2.945 / 3.037 / 3.234
+     - 3.5
+   * - clk_core skew (ns)
+     - 0.416
+     - 0.289
+     - 0.6
+   * - clk_cfg / clk_host skew (ns)
+     - 0.225 / 0.046
+     - 0.341 / 0.051
+     - 0.5
+   * - scan_clk skew, shift (ns)
+     - 0.573
+     - 0.341
+     - 0.5
+   * - gate output spread (ns)
+     - 0.122
+     - 0.238
+     - 0.3
+   * - flop clock pins over 150 ps at tt, worst (ns)
+     - 80, 0.163
+     - 0, 0.114
+     - 0
+   * - setup WNS, hold WNS after repair (ns)
+     - +1.83, +0.06
+     - +1.69, +0.09
+     -
+
+The tt slews come from a session of their own with the typical Liberty.
+Gate spread and clk_cfg skew grew but stay inside their limits.
+
+Open: nothing of this is routed. On the first pass, routing added 0.33 ns
+to the mean and 0.42 to 0.5 ns to the latest sinks; the slow nets that
+caused most of that are gone, but the routed figure stands open until the
+clock report runs on a routed database built with this script. The
+thresholds were tuned on this one placement. The slowest stage left is the
+calibration root copy (clkbuf_16, 0.36 pF, 0.72 ns).
