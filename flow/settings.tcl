@@ -195,7 +195,6 @@ set clock_layers met3-met4
 # Adjustments of 0.6, 0.45, 0.2 and 0.15, which would leave met1 more room for pin access, ended the first
 # placement's global route with 2,931 overflows after 50 iterations, where these end with none (runs/first-pass.rst).
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set repair_margin 15     ;# percent of the slew and capacitance limits kept free by repair on route estimates
 set congestion_iterations 50
 set hold_margin_route 0.05
 set antenna_margin 30
