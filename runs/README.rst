@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst` and `first-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst` and `second-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -226,3 +226,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 3,081 after four iterations; the flow's stage stood at 760 after ten when stopped
      - 663,322 (after global-route repair)
+   * - second pass: ``make signoff`` of 76d16ae from a clean clone, placement padding kept, no repair at global route, ECO=skip (runs/second-pass.rst)
+     - end of the first detailed route; stopped in the post-route antenna round
+     - +2.02 (placement), -0.14 (route estimate, no repair)
+     - -0.14 (route estimate)
+     - 0.00 (route estimate)
+     - 0
+     - 358 after 12 iterations (219 at the turned corner-turn macros)
+     - 650,171 (global route, no repair there)
