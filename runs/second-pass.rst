@@ -105,8 +105,10 @@ thin. The met1 shorts of the first pass's dense spot near (1,100, 1,070) um
 are gone (71 met1 violations in all, against 2,425).
 
 Post-route antennas: 117 nets (126 pins) broke the ratio after the first
-route; the repair inserted 800 diodes and found none left, and the router's
-second call was running when the build was stopped.
+route, and the repair inserted 800 diodes and found none left. The
+router's second call started again from 8,223 violations and was at 1,147
+after seven iterations (24 minutes) when the build was stopped, so the
+antenna round costs most of a second detailed route.
 
 Open
 ----
