@@ -200,11 +200,16 @@ set hold_margin_route 0.05
 set antenna_margin 30
 
 # DETAILED ROUTE
-# The router stops early once clean. On the first routed database its violations fell from 45,754 to 760 over ten
-# iterations, of 22 minutes for the first and 4 to 14 for each after it at 14 threads (runs/routability-trial.rst),
-# so twelve iterations keep a full build to GDS within an afternoon. What is left over is reported, and the ECO
-# stage's detailed route starts from it.
-set droute_iterations 12
+# The router stops early once clean. At 76d16ae its violations fell over iterations 0 to 9 from 40,967 to 486 in
+# 77 minutes at 12 threads, and iterations 10 to 12 took 82 minutes more for 486 to 358 (runs/second-pass.rst), so
+# the first route ends after iteration 9. What is left over is reported, and the ECO stage's detailed route starts
+# from it.
+set droute_iterations 9
+# After the antenna diodes, the router runs again from its first iteration. At 76d16ae five repair passes added 800
+# diodes for 126 pins, and the second route restarted from 8,223 violations (runs/second-pass.rst), so one pass adds
+# a diode per breaking pin and the second route is shorter.
+set antenna_post_route_passes 1
+set droute_antenna_iterations 6
 
 # FILL AND VIEWS
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
