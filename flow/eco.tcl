@@ -122,10 +122,10 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 detailed_route -save_guide_updates -verbose 1 \
     -droute_end_iter $droute_iterations -output_drc $reports/drc.rpt
 if {[check_antennas -report_file $reports/antenna_first.rpt] > 0} {
-    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+    repair_antennas -iterations $antenna_post_route_passes -ratio_margin $antenna_margin
     check_placement -verbose
     detailed_route -save_guide_updates -verbose 1 \
-        -droute_end_iter $droute_iterations -output_drc $reports/drc.rpt
+        -droute_end_iter $droute_antenna_iterations -output_drc $reports/drc.rpt
 }
 check_antennas -report_file $reports/antenna.rpt
 global_connect
