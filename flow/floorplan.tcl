@@ -110,6 +110,15 @@ proc snap_turned {bottom} {
     set first [expr {$core_bottom + $strap5_offset - 2.23}]
     return [expr {$first + round(($bottom - $first) / $pitch) * $pitch}]
 }
+# A turned corner-turn macro's met4 pins face sideways, and the router reaches them only from met4 tracks and half
+# tracks, where a via3 clears the macro's met3 blockage 0.62 um inside the face only within 0.16 um of the face. A left
+# edge 0.34 um above the 0.46 um half-track grid puts such a point 0.12 um inside both side faces. The macro moves
+# away from the nearer core edge (side west or east), so that its edge channel keeps its width.
+proc snap_side_pins {left side} {
+    set steps [expr {($left - 0.34) / 0.46}]
+    set steps [expr {$side eq "west" ? ceil($steps) : floor($steps)}]
+    return [expr {$steps * 0.46 + 0.34}]
+}
 proc grid {value} {
     return [expr {round($value / 0.005) * 0.005}]
 }
@@ -198,8 +207,8 @@ switch $arrangement {
         # south, into the wider of the two gaps to the rows.
         set middle [expr {($top + $north_bottom) / 2.0}]
         set bottom [snap_turned [expr {$middle - $ct_width / 2.0}]]
-        put [lindex $ct 0] [expr {$core_left + $face_channel}] $bottom
-        put [lindex $ct 1] [expr {$core_right - $face_channel - $ct_height}] $bottom
+        put [lindex $ct 0] [snap_side_pins [expr {$core_left + $face_channel}] west] $bottom
+        put [lindex $ct 1] [snap_side_pins [expr {$core_right - $face_channel - $ct_height}] east] $bottom
 
         set hub_x [expr {($core_left + $core_right) / 2.0}]
         set hub_y $middle
@@ -221,8 +230,8 @@ switch $arrangement {
         set bottom [snap_turned [expr {$middle - $ct_width / 2.0}]]
         set ct1_left [expr {$core_right - $face_channel - $ct_height}]
         set ct0_left [expr {$ct1_left - $ct_column - $ct_height}]
-        put [lindex $ct 1] $ct1_left $bottom
-        put [lindex $ct 0] $ct0_left $bottom
+        put [lindex $ct 1] [snap_side_pins $ct1_left east] $bottom
+        put [lindex $ct 0] [snap_side_pins $ct0_left east] $bottom
 
         set hub_x [expr {($core_left + $ct0_left) / 2.0}]
         set hub_y $middle
