@@ -26,6 +26,12 @@ set layer_rc {
 }
 set via_rc {mcon 9.249e-03 via 4.5e-03 via2 3.369e-03 via3 3.766e-04 via4 5.8e-06}
 
+# Before global route, signal wires take met2's resistance and a capacitance scaled to extraction. On the third
+# pass's routed database the extracted signal wire capacitance was 1.69 times the estimate from met2 alone (682.7
+# against 404.4 pF over 69,656 nets) and the global-route estimate was 8% above extraction. Repair at the tree then
+# passed a path at +1.76 ns that global route put at -0.22 ns (runs/third-pass.rst).
+set signal_wire_cap_scale 1.69
+
 # SYNTHESIS
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set abc_delay_ps 12000    ;# clk_core less uncertainty, scan mux and OCV
