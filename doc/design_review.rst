@@ -150,8 +150,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
        insertion against 3.5 ns.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
-     - clock report: 3.42 ns at placement (runs/clock-tree.rst) and
-       3.867 ns on the first routed database (runs/first-pass.rst): open
+     - clock report: 3.867 ns on the first routed database
+       (runs/first-pass.rst), 3.521 ns at ss with OCV on the third pass's
+       (runs/third-pass.rst): open, 0.021 ns over
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -159,16 +160,16 @@ has not yet passed is listed as open in the README and in signoff/pending.
        put flops 0.8 to 1.6 ns late.
      - The three muxes stand together in the hub on matched scan_clk routes.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
-     - clock report in shift mode: scan_clk skew 0.37 ns at placement
-       (runs/clock-tree.rst) and 0.700 ns at ss on the first routed database
-       (runs/first-pass.rst): open
+     - clock report in shift mode: scan_clk skew 0.700 ns at ss on the
+       first routed database (runs/first-pass.rst), 0.494 ns on the third
+       pass's (runs/third-pass.rst): met
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
        0.21 ns of clock-to-Q.
      - Hold buffers are budgeted on those paths.
-     - sign-off hold at ff: open until the whole run (hold +0.07 ns at
-       placement after repair)
+     - sign-off hold at ff: +0.036 ns on the first pass and +0.089 ns on
+       the third (runs/third-pass.rst), both modes: met
    * - SR-1
      - serious
      - A core reset withdrew the word offered on the result port and cut the

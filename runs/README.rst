@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst` and `second-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst` and `third-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -234,3 +234,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 358 after 12 iterations (219 at the turned corner-turn macros)
      - 650,171 (global route, no repair there)
+   * - third pass: ``make signoff`` of 8276a9d from a clean clone, ECO=skip, end to end (runs/third-pass.rst)
+     - GDS, views, a whole sign-off run and our own scripts
+     - +1.90 (tree, placement), -0.22 (route estimate), -0.488 (sign-off, ss, func)
+     - -0.32 (route estimate), -1.494 (sign-off)
+     - +0.05 (route estimate), +0.089 (sign-off, ff)
+     - 0
+     - 448 after the first route, 1,444 after the antenna round (948 in sign-off's check); 172 in the kit's deck
+     - 656,220 (global route)
