@@ -257,9 +257,90 @@ in this build the cells on the corner-turn macros' two-pin nets sit a
 median 131 um below their pins after global placement. We have no fix for
 that in the flow.
 
+The two fixes at global route
+-----------------------------
+
+A build of 44b23c5 (both fixes) from a clean clone ran to global route at 3
+threads, to judge them there before a full build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass (8276a9d)
+     - 44b23c5
+   * - buffers from electrical repair at placement
+     - 602 in 359 nets
+     - 1,172 in 608 nets
+   * - setup at the tree (placement estimates)
+     - +1.90 ns
+     - +0.54 ns
+   * - setup at global route (route estimates)
+     - -0.22 ns, 3 endpoints
+     - +0.52 ns
+   * - hold at global route, ff
+     - +0.05 ns
+     - +0.06 ns
+   * - overflow; met1 / met2 / met3 / met4 usage
+     - 0; 46.5 / 50.2 / 45.0 / 30.4%
+     - 0; 47.4 / 50.6 / 45.2 / 30.0%
+   * - design area with the macros
+     - 2,750,997 um2
+     - 2,800,925 um2
+   * - diodes from the antenna repair at global route
+     - 5,304
+     - 3,842
+   * - clk_core latency, max rise / fall, global-route estimate
+     - 3.49 / 3.50 ns
+     - 3.72 / 3.88 ns
+
+Setup is met at global route, where the third pass missed. The clock tree
+came out slower. About 0.2 ns of the rise in the tree stage's latency
+report is the estimate itself: the scale also reaches the clock mux's
+output nets, which the estimator times as signal nets. On the third pass's
+tree database the scaled estimate reads 3.39 ns where the unscaled one read
+3.22 ns. The rest is a real change. The Doppler tree's latest sink
+(u_dop.capture[0]) sits behind one more buffer level than the third pass's
+latest sink, which is in the calibration tree. The routed insertion delay,
+0.021 ns over its limit in the third pass, is therefore likely to rise
+unless the tree stage is changed. We have not changed it yet.
+
+The same build then ran the flow's detailed route at 14 threads. Its first
+route took 44 minutes to iteration 9, against 76 minutes at 12 threads in
+the third pass. The log counts by iteration (Recheck rows left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - third pass: all / met4 / met3
+     - 44b23c5: all / met4 / met3
+   * - 0
+     - 33,393 / 634 / 5,555
+     - 33,917 / 420 / 5,893
+   * - 3
+     - 4,619 / 282 / 181
+     - 4,718 / 81 / 165
+   * - 5
+     - 1,472 / 263 / 65
+     - 545 / 69 / 0
+   * - 9, end of the first route
+     - 448 / 240 / 49
+     - 95 / 68 / 0
+
+The router's report at the end of that route puts 68 of the 95 at the
+turned macros (60 met4 spacing and 8 met4 shorts, 28 and 4 at ct_mem[0],
+32 and 4 at ct_mem[1]). The other 27 are met1, 23 of them in one 50 um bin
+near (1,050, 950) um. The macros' move onto the half-track phase removed
+about 70% of the met4 violations at their faces and all of those on met3,
+as the single-macro case predicted. After this route, 108 nets (113 pins)
+broke the antenna ratio, and the repair inserted 879 diodes.
+
 What was not run
 ----------------
 
 - The ECO stage (ECO=skip). No repair of any kind ran after global route.
 - The corner-turn macros' move and the wire capacitance scale were found
-  after this build and have not been built.
+  after this build. Their build ran to the end of its first detailed route
+  and was stopped in the antenna round, so it has no GDS, no sign-off run
+  and no clock report.
