@@ -243,10 +243,10 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 448 after the first route, 1,444 after the antenna round (948 in sign-off's check); 172 in the kit's deck
      - 656,220 (global route)
    * - both fixes: the flow of 44b23c5 from a clean clone, global route at 3 threads and detailed route at 14 (runs/third-pass.rst, The two fixes at global route)
-     - end of the first detailed route; stopped in the post-route antenna round
+     - end of the detailed-route stage (``make droute``)
      - +0.54 (tree, placement), +0.52 (route estimate)
      - 0.00 (route estimate)
      - +0.06 (route estimate)
      - 0
-     - 95 after 9 iterations (68 at the turned corner-turn macros)
+     - 95 after the first route (68 at the turned corner-turn macros), 412 after the antenna round (139 there)
      - 706,148 (global route)

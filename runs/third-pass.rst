@@ -334,13 +334,17 @@ turned macros (60 met4 spacing and 8 met4 shorts, 28 and 4 at ct_mem[0],
 near (1,050, 950) um. The macros' move onto the half-track phase removed
 about 70% of the met4 violations at their faces and all of those on met3,
 as the single-macro case predicted. After this route, 108 nets (113 pins)
-broke the antenna ratio, and the repair inserted 879 diodes.
+broke the antenna ratio, and the repair inserted 879 diodes. The second
+route started again from 5,700 and ended at 412 after six iterations,
+against 1,444 in the third pass, with 7 antenna nets left. Of the 412, 139
+are met4 at the turned macros and about 270 are met1 and met2 in the dense
+logic between (1,000, 950) and (1,150, 1,100) um. The build was made to the
+end of the detailed-route stage only.
 
 What was not run
 ----------------
 
 - The ECO stage (ECO=skip). No repair of any kind ran after global route.
 - The corner-turn macros' move and the wire capacitance scale were found
-  after this build. Their build ran to the end of its first detailed route
-  and was stopped in the antenna round, so it has no GDS, no sign-off run
-  and no clock report.
+  after this build. Their build was made to the end of the detailed-route
+  stage only, so it has no GDS, no sign-off run and no clock report.
