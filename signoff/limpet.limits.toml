@@ -78,3 +78,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_link_cycles"
 max = 1088
+
+[[goal]]
+figure = "die_area_um2"
+max = 3190000
