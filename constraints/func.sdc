@@ -14,6 +14,14 @@ set_clock_uncertainty -setup 0.80 [get_clocks clk_cfg]
 set_clock_uncertainty -setup 0.60 [get_clocks clk_host]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip clock unit makes clk_cfg from clk_core with a divider flop, so clk_cfg can reach its pin from 0.05 ns
+# before to 0.70 ns after clk_core reaches its own: the flop's clock-to-output (dfxtp_2 into a clock buffer, 0.20 ns
+# at ff to 0.65 ns at ss) plus 0.05 ns of route mismatch. Each direction takes the side of that range that hurts it.
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -setup 0.85
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -hold 0.75
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup 1.10
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -hold 0.10
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

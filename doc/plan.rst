@@ -193,6 +193,14 @@ and bounded by set_max_delay without clock groups. clk_cfg to clk_core paths
 are single-cycle synchronous paths. The two trees share no path inside the
 block, so their hold needs buffers (DR-18).
 
+The chip clock unit may leave clk_cfg from 0.05 ns ahead of to 0.70 ns behind
+clk_core at the block's pins. The late side is an unmatched divider flop
+(clock-to-output 0.65 ns at ss and 0.20 ns at ff for a dfxtp_2 into a clock
+buffer), the early side a unit that matches it, and both allow 0.05 ns of
+route mismatch. The timing between the two clocks carries that window as
+inter-clock uncertainty: 0.85 ns setup and 0.75 ns hold from clk_core to
+clk_cfg, 1.10 ns setup and 0.10 ns hold from clk_cfg to clk_core.
+
 Units
 -----
 
@@ -440,13 +448,14 @@ runs through all three trees and is held to 0.5 ns of skew.
 Size
 ----
 
-The first synthesis at LAGS = 16 gave 59,841 cells, of which 10 are macros,
-with 483,117 um2 of standard cells before scan, and at LAGS = 32 it gave
-94,081 cells (runs/synthesis-lags.rst). LAGS = 16 comes nearer the estimate
-of 38,000, so LAGS is 16. The current RTL synthesizes to 62,633 cells with
-8,990 flops (runs/README.rst). The counts per unit come from a separate hierarchical
-synthesis and add up to about 69,000, because flat synthesis shares logic
-across units.
+The planned size is the measured one: 62,623 standard cells and ten macros
+at LAGS = 16, with 8,990 flops (runs/README.rst). The requirements' figure of
+about 38,000 cells was an estimate, and the first synthesis at LAGS = 16 gave
+59,841 cells and at LAGS = 32 94,081 (runs/synthesis-lags.rst), so LAGS is
+16. The sign-off limit of 76,000 cells, twice the estimate, is a ceiling on
+synthesis, because synthesis settings alone move the count by about half. The
+counts per unit come from a separate hierarchical synthesis and add up to
+about 69,000, because flat synthesis shares logic across units.
 
 .. list-table::
    :header-rows: 1
