@@ -7,11 +7,17 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
 mkdir -p "$out"
 
 for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
-    # Antenna gate area on every input, so that antenna repair protects the macro pins
-    awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' \
-        "$sram/lef/$macro.lef" >"$out/$macro.lef"
+    # The kit's abstract has no antenna data. Each input gets the gate area that its net reaches in the macro's own
+    # netlist (0.6 um2 at a data, address or select pin, 0.222 um2 at a clock pin), so that antenna repair and the
+    # antenna check see the macro's inputs as they are drawn. Its inner wiring is not in the abstract and is left out.
+    python3 flow/sram_gate_area.py "$sram/spice/$macro.spice" "$macro" >"$out/$macro.gate_area"
+    awk 'NR == FNR { area[$1] = $2; next }
+         $1 == "PIN" { pin = $2 }
+         { print }
+         /DIRECTION INPUT ;/ { if (!(pin in area)) exit 1; print "      ANTENNAGATEAREA " area[pin] " ;" }' \
+        "$out/$macro.gate_area" "$sram/lef/$macro.lef" >"$out/$macro.lef"
     inputs=$(grep -c 'DIRECTION INPUT' "$out/$macro.lef")
-    added=$(grep -c 'ANTENNAGATEAREA 0.06' "$out/$macro.lef")
+    added=$(grep -c 'ANTENNAGATEAREA' "$out/$macro.lef")
     test "$inputs" -gt 0 && test "$inputs" -eq "$added"
 
     # The 0.04 ns limit on address, mask and select pins stops repair_design (RSZ-0090)
