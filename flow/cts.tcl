@@ -110,12 +110,18 @@ proc trunk_points {from to} {
     return $points
 }
 
-# Two inverters at a third and two thirds of the way, the second kept beyond the first after any slide.
+# Two inverters, the first beside the pin and the second halfway from it to the mux, kept beyond the first after any
+# slide. With the first a third of the way out, the chip's driver at the pin carried a third of the trunk (0.19 pF,
+# 0.39 ns at ss) and the edge reached the first inverter at 0.50 ns of slew. Beside the pin, the trunk reaches the
+# mux about 0.16 ns sooner at ss.
 proc inverter_points {from to} {
+    global trunk_pin_offset
     lassign $from x0 y0
     lassign $to x1 y1
-    set first [clear_of_macros $from $to [list [expr {$x0 + ($x1 - $x0) / 3.0}] [expr {$y0 + ($y1 - $y0) / 3.0}]]]
-    set t [expr {max(2.0 / 3.0, [distance $from $first] / [distance $from $to] + 0.5 * (1.0 - [distance $from $first] / [distance $from $to]))}]
+    set length [distance $from $to]
+    set t [expr {$trunk_pin_offset / $length}]
+    set first [clear_of_macros $from $to [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]]
+    set t [expr {[distance $from $first] / $length + 0.5 * (1.0 - [distance $from $first] / $length)}]
     set second [clear_of_macros $from $to [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]]
     return [list $first $second]
 }
@@ -641,9 +647,23 @@ if {$odd > 0} {
 # the gate outputs.
 set_propagated_clock [all_clocks]
 
+# The balance times the trees on global routes. On placement estimates the branches with long wires, the averaging
+# region and the ungated macro clocks at the north and south edges, came out of the detailed route 0.33 ns later
+# than estimated, while the Doppler tree in the middle came out as estimated, so the balance padded them to a
+# target that they then overshot (runs/clock-insertion.rst). The global route's estimate of the latest clk_core sink
+# was within 0.03 ns of extraction. Pads added by the balance are routed incrementally.
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $balance_route_iterations
+global_route -start_incremental -allow_congestion
+
 proc time_block {} {
-    estimate_parasitics -placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
     sta::worst_slack_cmd max
+    global_route -start_incremental -allow_congestion
 }
 
 proc late_arrival {pin clock} {
@@ -821,6 +841,7 @@ foreach round {1 2} {
     }
     time_block
 }
+global_route -end_incremental -allow_congestion
 set balance_report [open $reports/balance.rpt a]
 puts $balance_report [format "%d leaf buffers, %d buffers added in front of them at %.3f ns a step" \
     [dict size $leaves] $leaf_pads $step]

@@ -17,12 +17,10 @@ detailed_route -save_guide_updates -verbose 1 \
 write_db $build/5_2_droute_first.odb
 
 # ANTENNAS AFTER ROUTING
-# Wires that detailed routing lengthened can break the ratio again, so diodes are added and the router runs once more.
+# Wires that detailed routing lengthened can break the ratio again.
+source flow/incremental.tcl
 if {[check_antennas -report_file $reports/antenna_first.rpt] > 0} {
-    repair_antennas -iterations $antenna_post_route_passes -ratio_margin $antenna_margin
-    check_placement -verbose
-    detailed_route -save_guide_updates -verbose 1 \
-        -droute_end_iter $droute_antenna_iterations -output_drc $reports/drc.rpt
+    repair_routed_antennas $reports
 }
 check_antennas -report_file $reports/antenna.rpt
 

@@ -21,14 +21,15 @@ foreach {layer adjustment} $layer_adjustment {
 set_detail_padding
 
 # GLOBAL ROUTE
-global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports/congestion.rpt
-write_db $build/5_1_groute_first.odb
-
-# The router writes the congestion report only when overflow is left, and detailed routing must not start then.
-if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
-    error "global route ends with overflow, see $reports/congestion.rpt"
+# Without -allow_congestion the router stops with an error when overflow is left after its last iteration, and
+# detailed routing must not start then. The congestion report can also list cells of the two-dimensional pass that
+# the layer assignment resolved, so it is kept for reading but does not decide.
+if {[catch {global_route -verbose -congestion_iterations $congestion_iterations \
+        -congestion_report_file $reports/congestion.rpt} message]} {
+    write_db $build/5_1_groute_first.odb
+    error "global route ends with overflow ($message), see $reports/congestion.rpt"
 }
+write_db $build/5_1_groute_first.odb
 
 # NO REPAIR ON ROUTE ESTIMATES
 # Repair is left to the tree stage (placement estimates) and the ECO stage (extracted wires). Here, with
@@ -48,6 +49,8 @@ report_worst_slack -min >> $reports/slack.rpt
 report_tns -min >> $reports/slack.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports/setup_ss_ends.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_ff_ends.rpt
+report_clock_latency -scenes ss > $reports/latency.rpt
+report_clock_latency -scenes ff >> $reports/latency.rpt
 sta::redirect_file_begin $reports/area.rpt
 report_design_area
 sta::redirect_file_end

@@ -143,14 +143,18 @@ set detail_padding 1
 proc set_detail_padding {} {
     set_placement_padding -global -left 0 -right $::detail_padding
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # Instances are looked up one by one, because a list of names with escaped brackets loses them in get_cells.
     set fixed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED}} {
-            lappend fixed [$inst getName]
+            lappend fixed [sta::find_instance [$inst getName]]
         }
     }
+    if {"NULL" in $fixed} {
+        error "set_detail_padding: a fixed instance is unknown to the timer"
+    }
     if {[llength $fixed]} {
-        set_placement_padding -instances [get_cells $fixed] -left 0 -right 0
+        set_placement_padding -instances $fixed -left 0 -right 0
     }
 }
 
@@ -178,6 +182,7 @@ set scan_excluded {u_out.u_fifo.memory*}
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 600.0      ;# one buffer on a trunk of up to 1.35 mm
 set trunk_inverter sky130_fd_sc_hd__clkinv_16    ;# clk_core trunk, two of them
+set trunk_pin_offset 20.0      ;# first clk_core trunk inverter from the pin, um
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cluster_size 50           ;# flops a leaf buffer
@@ -194,6 +199,7 @@ set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16
 set pair_fanout 6             ;# buffer loads on a node that is inverted with them
 set leaf_size 30              ;# sinks on a leaf buffer before it is halved
+set balance_route_iterations 5 ;# congestion rounds of the global route that times the balance
 
 # GLOBAL ROUTE
 set routing_layers met1-met4
