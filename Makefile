@@ -32,7 +32,7 @@ all: gds views
 
 # KIT VIEWS
 kit: $(BUILD)/stamp/kit
-$(BUILD)/stamp/kit: flow/kit.sh FORCE
+$(BUILD)/stamp/kit: flow/kit.sh flow/sram_gate_area.py FORCE
 	$(call stamp,kit)
 $(BUILD)/kit/.done: $(BUILD)/stamp/kit
 	flow/kit.sh $(BUILD)/kit
@@ -108,7 +108,7 @@ $(BUILD)/5_1_groute.odb: $(BUILD)/stamp/groute $(BUILD)/5_shift.odb
 
 # DETAILED ROUTE
 droute: $(BUILD)/5_2_droute.odb
-$(BUILD)/stamp/droute: flow/droute.tcl flow/settings.tcl $(BUILD)/stamp/groute FORCE
+$(BUILD)/stamp/droute: flow/droute.tcl flow/incremental.tcl flow/settings.tcl $(BUILD)/stamp/groute FORCE
 	$(call stamp,droute)
 $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 	$(OPENROAD) -log $(BUILD)/5_2_droute.log flow/droute.tcl
@@ -118,7 +118,7 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 eco: $(BUILD)/5_3_eco.odb
 # ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
 ECO ?= run
-$(BUILD)/stamp/eco: flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/eco: flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
 	$(call stamp,eco $(ECO))
 ifeq ($(ECO),skip)
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
@@ -165,10 +165,45 @@ $(BUILD)/6_final_gds.png: $(BUILD)/6_final.gds flow/gds_picture.py
 	$(PYTHON_EXE) flow/gds_picture.py $< $@
 
 # HAND-OFF VIEWS
-views: $(BUILD)/views/limpet_ss.lib $(BUILD)/views/limpet_ff.lib
-$(BUILD)/views/limpet_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+# Every view is made from the final database and the GDS alone. A build whose earlier stages are out of date with
+# the tree gets its views without a rebuild from 'make views -o $(BUILD)/6_final.odb'.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+VIEW_SPEF = $(VIEWS)/limpet.spef
+VIEW_FILES = $(VIEWS)/limpet.gds $(VIEWS)/limpet.lef $(VIEWS)/limpet.v $(VIEWS)/limpet_power.v $(VIEW_SPEF) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/limpet_$(corner).lib) \
+	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/clock_func.rpt $(VIEWS)/clock_shift.rpt
+
+views: $(VIEW_FILES)
+	$(PYTHON_EXE) flow/views_check.py $(VIEWS) $(BUILD)/power_sources.txt
+
+$(VIEWS)/limpet.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/limpet.lef: $(BUILD)/6_final.odb flow/abstract.tcl flow/settings.tcl
+	$(OPENROAD) -log $(BUILD)/views_abstract.log flow/abstract.tcl
+
+$(VIEWS)/limpet.v $(VIEWS)/limpet_power.v &: $(BUILD)/6_final.odb flow/view_netlist.tcl flow/settings.tcl
+	$(OPENROAD) -log $(BUILD)/views_netlist.log flow/view_netlist.tcl
+
+$(VIEW_SPEF): $(BUILD)/6_final.odb flow/view_parasitics.tcl flow/settings.tcl
+	$(OPENROAD) -log $(BUILD)/views_parasitics.log flow/view_parasitics.tcl
+
+$(VIEWS)/limpet_%.lib: $(VIEW_SPEF) flow/views.tcl flow/settings.tcl constraints/func.sdc
 	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The report goes out with its verdicts. A missed limit fails sign-off, not the views, but a report that ends
+# before its count line is an error.
+$(VIEWS)/clock_%.rpt: $(VIEW_SPEF) flow/clock_report.tcl flow/timing.tcl flow/parasitics.tcl constraints/%.sdc
+	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$* SPEF_SS=$(VIEW_SPEF) SPEF_FF=$(VIEW_SPEF) \
+		$(OPENROAD) flow/clock_report.tcl >$@.new || true
+	grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $@.new
+	mv -f $@.new $@
 
 # POWER SOURCES FOR SIGN-OFF
 # signoff/limpet.power.toml is generated from the grid's feed points and committed, because sign-off reads it.
@@ -180,8 +215,9 @@ power-sources: $(BUILD)/3_pdn.odb
 SIGNOFF_OUT = build/signoff/limpet
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds $(VIEW_FILES)
 	@status=0; \
+	$(PYTHON_EXE) flow/views_check.py $(VIEWS) $(BUILD)/power_sources.txt || status=1; \
 	$(PYTHON_EXE) flow/power_sources.py $(BUILD)/power_sources.txt $(BUILD)/limpet.power.toml && \
 		cmp $(BUILD)/limpet.power.toml signoff/limpet.power.toml || { echo "FAIL: power sources differ from the grid"; status=1; }; \
 	signoff run -j $(THREADS) signoff/limpet.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -189,7 +225,7 @@ signoff: gds views
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/gating/run.sh || status=1; \
 	for mode in func shift; do \
-		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(BUILD)/views/limpet_ss.spef SPEF_FF=$(BUILD)/views/limpet_ff.spef \
+		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(VIEW_SPEF) SPEF_FF=$(VIEW_SPEF) \
 			$(OPENROAD) -log $(BUILD)/clock_report_$$mode.log flow/clock_report.tcl || status=1; \
 	done; \
 	UTILIZATION_DB=$(BUILD)/6_final.odb NETLIST=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/utilization.log \

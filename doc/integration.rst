@@ -1,27 +1,104 @@
 Limpet-CSP integration notes
 ============================
 
-Limpet-CSP is one flat sky130hd block with ten SRAM macros, closed at
-ss_100C_1v60 for setup and at ff_n40C_1v95 for hold, with 5% OCV. It runs on
-three functional clocks and one scan clock, and has one active-low reset for
-each functional clock. Its constraints are written by mode:
-``constraints/func.sdc`` for operation and ``constraints/shift.sdc`` for scan
-shift. Both name only ports and leaf pins, so they read the same on the
-flat netlist and on the routed layout. The ports and registers are described
-in Limpet-CSP interface.
+Limpet-CSP is one flat sky130hd block of 2,307.36 x 1,700.00 um with ten
+SRAM macros, closed at ss_100C_1v60 for setup and at ff_n40C_1v95 for hold,
+with 5% OCV. It runs on three functional clocks and one scan clock, and has
+one active-low reset for each functional clock. Its constraints are written
+by mode: ``constraints/func.sdc`` for operation and ``constraints/shift.sdc``
+for scan shift. Both name only ports and leaf pins, so they read the same on
+the flat netlist and on the routed layout. The ports and registers are
+described in Limpet-CSP interface.
+
+Positions, loads and delays below come from the third pass (8276a9d), and
+its hand-off views were made from that build's final database with
+``make views``. A later build moves them, and its own views replace these
+figures.
+
+Pins
+----
+
+Every signal pin lies on the outline, on the edge that the design
+specification gives it (Limpet-CSP design specification, Floorplan). Pins
+on the west and east edges are met3 shapes of 0.80 x 0.30 um, and pins on the
+south and north edges are met2 shapes of 0.14 x 0.485 um. Coordinates are
+pin centres from the block's lower-left corner, along the edge.
+
+Each edge's pins are spread over the stretches that no macro closes off,
+which gives the groups below. Within a stretch the pin placer orders them by
+wire length, not by index, so the order of a bus's bits must be taken from
+the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 68
+
+   * - edge
+     - layer
+     - span (um)
+     - pins, in order of rising coordinate
+   * - west
+     - met3
+     - 443.02 to 510.34
+     - 30 adc_data bits at a 2.04 um pitch, with clk_core at 457.30,
+       scan_clk at 477.70 and rst_core_n at 504.22 between them, then
+       adc_valid at 510.34
+   * -
+     -
+     - 1,195.78 to 1,263.10
+     - the other 34 adc_data bits
+   * - north
+     - met2
+     - 82.57 to 2,226.17
+     - sw_sel[7] at 82.57, sw_sel[6:5] at 634.57 and 636.87, sw_sel[4:3] at
+       1,117.57 and 1,119.87, sw_sel[2:1] at 1,671.87 and 1,674.17, sw_sel[0]
+       at 2,226.17
+   * - east
+     - met3
+     - 445.06 to 510.34
+     - four res_data bits, then clk_host at 481.78, rst_host_n at 483.82,
+       res_valid at 485.86, res_ready at 487.90 and res_last at 489.94, then
+       ten res_data bits
+   * -
+     -
+     - 1,195.78 to 1,230.46
+     - the other 18 res_data bits
+   * - south
+     - met2
+     - 31.97 to 82.57
+     - cfg_araddr[10], rst_cfg_n at 34.27, clk_cfg at 36.57, the AXI valid
+       and ready pins, then cfg_araddr[9:1] and cfg_araddr[11]
+   * -
+     -
+     - 563.27 to 636.87
+     - cfg_rdata (nine bits), cfg_bresp, cfg_araddr[0] and cfg_awaddr
+   * -
+     -
+     - 1,117.57 to 1,177.37
+     - the other 23 cfg_rdata bits, cfg_rresp and cfg_wdata[31:27]
+   * -
+     -
+     - 1,671.87 to 1,731.67
+     - cfg_wdata[26:0]
+   * -
+     -
+     - 2,226.17 to 2,274.47
+     - scan_en at 2,226.17, cfg_wstrb with scan_mode at 2,235.37 among them,
+       scan_out[0] to scan_out[7] from 2,239.97 and scan_in[0] to scan_in[7]
+       from 2,258.37, both at a 2.30 um pitch
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 12 12 50
+   :widths: 12 11 11 9 57
 
    * - clock
      - period
      - setup uncertainty
      - mode
-     - relation
+     - source and phase
    * - clk_core
      - 13.333 ns
      - 0.40 ns
@@ -31,25 +108,21 @@ Clocks
      - 26.667 ns
      - 0.80 ns
      - func
-     - clk_core divided by two in the chip clock unit, timed with clk_core
+     - clk_core divided by two in the chip clock unit, rising with every
+       second rising edge of clk_core, timed with clk_core
    * - clk_host
      - 20.000 ns
      - 0.60 ns
      - func
-     - asynchronous to clk_core and clk_cfg
+     - from the host link, asynchronous to clk_core and clk_cfg
    * - scan_clk
      - 40.000 ns
      - 1.20 ns
      - shift
-     - the only clock in shift
+     - from the tester, the only clock in shift
 
 Hold uncertainty is 0.05 ns on every clock.
 
-- clk_cfg must rise with every second rising edge of clk_core at the block
-  boundary. We time clk_cfg to clk_core paths as single-cycle synchronous
-  paths with no offset between the two pins, so any offset that the chip
-  clock unit leaves comes straight off their setup or hold slack. Both clocks
-  should come from one source over matched routes.
 - In the SDC clk_cfg is entered as 26.666 ns, exactly twice clk_core. With
   the rounded 26.667 ns the timer would find edges 1 ps apart between the two
   clocks and time paths against them.
@@ -60,14 +133,40 @@ Hold uncertainty is 0.05 ns on every clock.
   (u_mux_core, u_mux_cfg, u_mux_host), which selects scan_clk while
   scan_mode is 1.
 
+.. _clk-cfg-offset:
+
+.. admonition:: clk_cfg offset at the boundary
+
+   clk_cfg may reach its pin from 0.05 ns before to 0.70 ns after clk_core
+   reaches its own. The late side is a divider flop in the chip clock unit
+   whose clock-to-output is not matched on clk_core (0.20 ns at ff to
+   0.65 ns at ss for a dfxtp_2 into a clock buffer), and the early side is a
+   unit that matches it. Both sides allow 0.05 ns of mismatch between the two
+   routes to the block. The functional SDC enters the window as inter-clock
+   uncertainty, and each direction takes the side that hurts it:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - launch to capture
+        - setup
+        - hold
+      * - clk_core to clk_cfg
+        - 0.85 ns
+        - 0.75 ns
+      * - clk_cfg to clk_core
+        - 1.10 ns
+        - 0.10 ns
+
+   A chip that cannot hold clk_cfg inside this window takes the difference
+   straight off the slack of every path between the two clocks.
+
 Clock insertion
 ---------------
 
 The clk_core tree is built to reach every flop and SRAM clock pin within
-3.5 ns at ss with OCV, to match the capture block's tree. The clk_cfg and clk_host trees are
-built to clk_core's mean insertion. Port budgets count from the mean clock
-arrival at the block's registers, so a neighbour whose tree also has about
-3.5 ns of insertion sees the budgets below unchanged.
+3.5 ns at ss with OCV, to match the capture block's tree. The clk_cfg and
+clk_host trees are built to clk_core's mean insertion.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +185,54 @@ arrival at the block's registers, so a neighbour whose tree also has about
    * - spare
      - 0.3 ns
 
-Skew is held to 0.6 ns in clk_core and 0.5 ns in the other trees. The five
-gate outputs lie within 0.3 ns of one another.
+The clock reports of the views give the insertion that was built. They time
+the flat layout with its extracted parasitics and OCV, with a clkbuf_8
+driving each clock pin as the SDCs assume, and count from that driver's
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - sinks
+     - ss min / mean / max
+     - ff min / mean / max
+   * - clk_core
+     - func
+     - 8,100
+     - 3.027 / 3.227 / 3.521 ns
+     - 1.221 / 1.299 / 1.587 ns
+   * - clk_cfg
+     - func
+     - 825
+     - 3.158 / 3.340 / 3.471 ns
+     - 1.323 / 1.365 / 1.486 ns
+   * - clk_host
+     - func
+     - 87
+     - 3.189 / 3.212 / 3.235 ns
+     - 1.248 / 1.258 / 1.272 ns
+   * - scan_clk
+     - shift
+     - 9,012
+     - 3.565 / 3.764 / 4.060 ns
+     - 1.420 / 1.498 / 1.785 ns
+
+The neighbours' trees must match the mean column. Port budgets count from
+the mean clock arrival at the block's registers, so a neighbour whose
+registers see the clock at the same time sees the budgets below unchanged,
+and any difference comes off one side of every path across the boundary.
+clk_core's maximum at ss is 0.021 ns over the 3.5 ns limit. Skew is 0.494 ns
+in clk_core at ss (limit 0.6 ns), 0.313 and 0.047 ns in clk_cfg and clk_host
+(limit 0.5 ns), and the five gate outputs lie within 0.200 ns of one another
+at ss.
+
+The clock pins are heavy. clk_core's pin drives 0.184 pF at ss, most of it
+the trunk wire to the first trunk inverter, and clk_cfg's and clk_host's pins
+drive 0.145 and 0.146 pF. The chip's clock drivers must be sized for these
+loads, because the block was closed with the edge of a clkbuf_8 at each pin
+(0.485 ns of slew at ss on clk_core).
 
 Resets
 ------
@@ -118,24 +263,58 @@ with the outcomes given in Limpet-CSP interface, Clocks and resets.
      - u_rst_host
      - the result FIFO's core side, through the host reset bridge on clk_core
 
+No port takes a transfer while the logic behind it is in reset. The rules
+for the first cycles after a release are those of Limpet-CSP interface,
+Clocks and resets and Dwell schedule and the switch selects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - after the pin rises
+   * - rst_core_n
+     - ADC samples are ignored while clk_core is in reset. Edge E is the
+       first rising edge of clk_core at which rst_core_n is sampled high.
+       sw_sel takes a new link's value on edge E + 1 + 1088k, and cycle c of
+       dwell k ends with edge E + 2 + 1088k + c, so the first samples taken
+       are those captured at edge E + 2. The first sweep starts in dwell 1 at
+       the earliest. The configuration registers keep their values, and an
+       AXI access during the reset is answered, with busy read as 0. On the
+       result port a word on offer stays offered until the host takes it, an
+       open record is closed by a trailer flagged aborted and lost, and the
+       port then stays idle until both sides are out of reset.
+   * - rst_cfg_n
+     - cfg_awready, cfg_wready and cfg_arready are 0 while clk_cfg is in
+       reset, and every configuration register returns to its reset value.
+       An AXI access may start in the first clk_cfg cycle after rst_cfg_n
+       rises and is answered after the release edge. A running sweep is
+       aborted and STATUS.aborted is set.
+   * - rst_host_n
+     - res_valid falls at once and stays 0 until both the clk_host and the
+       clk_core sides are out of reset. Words waiting for the host are lost
+       and counted in LOSS, STATUS.host_reset is set, and the next record
+       sent is a whole one, header first. res_ready may be high in any cycle,
+       and nothing is taken until res_valid rises.
+
 - In func the reset pins carry no input delay. Each is bounded by
   set_max_delay -ignore_clock_latency to one period of its own clock from the
   pin (13.333, 26.666 and 20.0 ns), with no hold check, so that it is
-  buffered and timed.
+  buffered and timed. The timing models carry this bound as a setup arc to
+  the reset's own clock, and no hold arc.
 - The transmitter must be released with rst_core_n. The dwell counter runs
-  freely from the first clk_core edge at which rst_core_n is sampled high, and
-  cycle 0 of every dwell must start period 0 of sequence A (Limpet-CSP
-  interface, Dwell schedule and the switch selects). A transmitter released
-  by another reset, or by the same reset on another edge, shifts every dwell
-  and mixes the two sequences in the summed periods.
+  freely from edge E, and cycle 0 of every dwell must start period 0 of
+  sequence A. A transmitter released by another reset, or by the same reset
+  on another edge, shifts every dwell and mixes the two sequences in the
+  summed periods.
 - While scan_mode is 1 the synchronizers are bypassed, and each reset pin
   drives its registers' clears directly.
 
 Port budgets
 ------------
 
-The budgets below are the time outside the block, counted from the mean
-clock arrival. Minimum delays are 0 ns.
+In func the budgets below are the time outside the block, counted from the
+mean clock arrival at the block's registers. Minimum delays are 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +329,11 @@ clock arrival. Minimum delays are 0 ns.
      - adc_data[63:0], adc_valid
      - clk_core
      - input 6.0 ns
+     - sky130_fd_sc_hd__buf_2
+   * - south
+     - scan_in[7:0]
+     - clk_core
+     - input 5.333 ns
      - sky130_fd_sc_hd__buf_2
    * - north
      - sw_sel[7:0]
@@ -187,6 +371,21 @@ clock arrival. Minimum delays are 0 ns.
      - bounded to one period of its own clock
      - sky130_fd_sc_hd__buf_2
 
+scan_in reaches only the scan data pin of each chain's first flop, which the
+timer checks in func as well. cfg_bresp[0] and cfg_rresp[0] are tied low,
+and scan_out is held low by scan_mode in func.
+
+In shift every output and every input but scan_mode and scan_clk, the
+functional clock pins included, has 16 ns (40% of the scan_clk period)
+outside the block, counted from scan_clk's mean arrival. scan_en is timed
+like any other input.
+
+Both SDCs take the mean arrival from ``at_mean_arrival``, which a helper
+script of the sign-off tool defines (the SDCs source it), and which names the
+register clock pin nearest the mean as each budget's reference pin. A chip
+flow that reads the SDCs needs that script or the reference pins written out
+by its own ``write_sdc``.
+
 Result FIFO crossings
 ---------------------
 
@@ -197,8 +396,8 @@ clocks is bounded by set_max_delay -ignore_clock_latency to 13.333 ns, one
 clk_core period, so that the pointer bits arrive within a cycle of one
 another. Their hold checks are removed, and there are no clock groups.
 
-Scan and modes
---------------
+Scan and test mode
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -214,34 +413,202 @@ Scan and modes
    * - shift
      - scan_mode = 1
      - scan_clk at 25 MHz clocks every register through the three root muxes
-       and the regional gates' test enables. scan_en is timed like any other
-       input. Every port has 16 ns (40% of the period) outside the block.
+       and the regional gates' test enables. scan_en is left free and timed.
 
-- There are at most eight chains of at most 1,000 flops. A chain stays in one
-  clock domain or crosses with a lockup latch, and none ends on a
-  synchronizer's first stage.
-- scan_in[7:0] and scan_out[7:0] stand in the RTL, with scan_out tied low. They
-  are connected only when the chains are stitched after placement. Until then
-  their paths, and whether the scan outputs have a delay, cannot be judged.
-- The tester must hold scan_mode steady through a shift sequence, and may
-  toggle scan_en on scan_clk.
+The scan ports are scan_clk on the west edge and scan_mode, scan_en,
+scan_in[7:0] and scan_out[7:0] on the south edge. The chains were stitched
+after placement and ordered by placement. Chain k
+runs from scan_in[k] to scan_out[k], and the scan-shift testbench passed all
+eight on the third pass's final netlist. scan_en is left free in shift, so
+the shift SDC also times, on scan_clk, the functional paths that a capture
+cycle uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+     - lockup latches
+   * - 0 to 6
+     - clk_core
+     - 992 each
+     - none
+   * - 7
+     - clk_core, then clk_cfg, then clk_host
+     - 990
+     - 2 (clk_core to clk_cfg, clk_cfg to clk_host)
+
+- The result FIFO's storage (32 words of 33 bits, 1,056 flops) is on no
+  chain. It is written and read only through the FIFO's pointers and word
+  registers, which are on the chains.
+- No chain ends on a synchronizer's first stage.
+- The tester must hold scan_mode steady through a shift sequence, may toggle
+  scan_en on scan_clk, and drives the resets on scan_clk, since they reach
+  the clears directly. clk_core, clk_cfg and clk_host are not used in shift.
+
+Power grid
+----------
+
+One supply pair, VPWR and VGND, feeds the cells and the macros. The block's
+grid is met1 rails, met4 vertical straps at a 54.28 um pitch, and met5
+horizontal strap pairs across the whole width. Each pair is a VGND strap and
+a VPWR strap, 1.6 um wide with 1.8 um between them, and the pairs repeat
+every 27.2 um. The VGND straps lie at y = 23.03 + 27.2k um and the VPWR
+straps at y = 26.43 + 27.2k um (lower edges, k = 0 to 61), 62 straps on
+each net.
+
+The chip feeds the block at both ends of every met5 strap, where its ring or
+grid meets the west and east edges, 124 points on each net. A chip met5 grid
+that runs across the block must lie on the block's straps, net for net.
+
+The specification's limit for static drop is 3% of the supply on each rail,
+from the chip's supply to any cell. In a hierarchy the drop in the chip's
+grid and the drop inside the block add, so the limit is shared out between
+the two levels. We take 1.0% (18 mV) for the block, from its strap ends to
+its cells, which leaves 2.0% (36 mV) to the chip from its supply to the ends
+of the block's straps. The third pass measured 0.536% (9.65 mV) static drop
+in the block with its strap ends held at the supply, so the block's share
+keeps 0.46% of room for the macro power, which is an estimate.
+
+Abstract and keep-outs
+----------------------
+
+The abstract is written by OpenROAD's write_abstract_lef with every layer
+that holds a shape obstructed over the whole outline, and then edited:
+
+- nwell, pwell, li1 and met1 to met4 are obstructed from edge to edge, so the
+  chip routes nothing over the block below met5.
+- The VPWR and VGND pins are the whole met5 straps, where the tool wrote only
+  1.6 um squares at their ends.
+- met5 has no obstruction, so the chip's met5 may run between the strap
+  pairs, at met5 spacing from the straps.
+
+The block's met5 holds nothing but the straps: the GDS's met5 is the same
+area as the abstract's supply pins. The block asks for no halo. Its rows stop
+9.66 um inside the west and east edges and 8.16 um inside the south and north
+edges.
+
+The abstract carries no antenna figures. Its inputs drive gates inside the
+block, and only 22 of the 239 signal pins have a diode on their net inside
+the block, so a chip net that ends on a block input can break the antenna
+rule in the GDS while the chip's antenna check passes. The chip's antenna
+repair must treat every block input as a gate.
+
+Views
+-----
+
+``make views`` writes the views to ``build/flow/views`` from the final
+database and the GDS, and checks them (``flow/views_check.py``). None of
+them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 18 28
+
+   * - view
+     - made by
+     - corner and mode
+     - resting on the SRAMs' typical view
+   * - ``limpet.gds``
+     - make gds (KLayout, the kit's cell and SRAM GDS), copied
+     - all
+     - none
+   * - ``limpet.lef``
+     - flow/abstract.tcl
+     - all
+     - none
+   * - ``limpet.v``, ``limpet_power.v``
+     - flow/view_netlist.tcl, write_verilog without and with supply pins
+     - all
+     - none
+   * - ``limpet.spef``
+     - flow/view_parasitics.tcl, OpenRCX with the kit's rules
+     - every corner, nominal RC
+     - none
+   * - ``limpet_ss.lib``
+     - flow/views.tcl, alone in its session
+     - ss_100C_1v60, func
+     - the clock tree paths (the macros' clock pins count as sinks)
+   * - ``limpet_tt.lib``
+     - flow/views.tcl, alone in its session
+     - tt_025C_1v80, func
+     - none, the view is at its own corner
+   * - ``limpet_ff.lib``
+     - flow/views.tcl, alone in its session
+     - ff_n40C_1v95, func
+     - the clock tree paths
+   * - ``func.sdc``, ``shift.sdc``
+     - copies of the constraints
+     - both modes
+     - none
+   * - ``clock_func.rpt``, ``clock_shift.rpt``
+     - flow/clock_report.tcl on the final database and the SPEF
+     - ss and ff, each mode
+     - insertion and skew, through the macros' clock pins
+
+- The kit's extraction rules hold one nominal RC corner, so one SPEF serves
+  ss, tt and ff.
+- Each timing model is written in an OpenROAD session that has only its own
+  corner loaded, because with several corners the fast model takes the slow
+  corner's clock-to-output and hides hold misses.
+- The models stand for func. scan_mode and scan_en are held at 0, so they
+  have no arcs, nor do scan_clk, scan_out, cfg_bresp[0] and cfg_rresp[0].
+  Every data input has setup and hold arcs to its clock, every reset a setup
+  arc, every output a clock-to-output arc, and each clock pin its minimum and
+  maximum clock tree path. No port arc reaches a macro pin. Shift has no
+  model, and is timed flat from the netlist and the SPEF.
+- The models hold no OCV derate, no clock uncertainty and no port budget.
+  write_timing_model sets them aside, and the chip applies its own.
+- The models are written with an ideal edge at every input, because
+  write_timing_model would count the SDC's driving cells into every arc and
+  the chip adds its own drivers' delay into the pins' capacitance. At
+  clk_core this also leaves out part of the first trunk stage, which is
+  slower behind a real edge. Against models written with the SDC's clkbuf_8,
+  the models' clk_core tree reads 0.557 ns shorter at ss and 0.222 ns at ff.
+  About 0.37 and 0.18 ns of that is the driver's own delay, and the rest,
+  about 0.19 and 0.05 ns, is the slower first stage. Read from the models,
+  setup at the block's outputs is therefore up to 0.19 ns optimistic at ss
+  and hold at its inputs up to 0.05 ns optimistic at ff. The chip should
+  keep that margin there or time those paths flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree path in the models, rising edge
+     - ss min / max
+     - tt min / max
+     - ff min / max
+   * - clk_core
+     - 2.32 / 2.80 ns
+     - 1.35 / 1.73 ns
+     - 0.94 / 1.29 ns
+   * - clk_cfg
+     - 2.63 / 2.93 ns
+     - 1.62 / 1.79 ns
+     - 1.14 / 1.30 ns
+   * - clk_host
+     - 2.58 / 2.63 ns
+     - 1.47 / 1.51 ns
+     - 1.02 / 1.04 ns
 
 SRAM views
 ----------
 
 The eight sky130_sram_1kbyte_1rw1r_32x256_8 and two
 sky130_sram_2kbyte_1rw1r_32x512_8 macros have a typical view only (TT,
-1.8 V, 25 C), which serves at both sign-off corners. Their own delays carry a
-10% derate early and late, in place of the 5% on cells and nets.
-Every figure that rests on these views is an estimate:
+1.8 V, 25 C), which serves at ss and ff as well. Their own delays carry a
+10% derate early and late, in place of the 5% on cells and nets. Every
+figure at ss and ff that rests on these views is an estimate:
 
 - setup and hold slack at the macro pins, and the read paths from port 1,
-  whose data leaves after the falling edge;
-- the macros' clock pin loads in the insertion and skew figures;
+  whose data leaves after the falling edge
+- the macros' clock pin loads in the insertion and skew figures, and in the
+  models' clock tree paths
 - the IR drop, which takes 8 mW for each averaging macro and 3 mW for each
-  corner-turn macro.
+  corner-turn macro
 
 The views limit the slew on the address and mask pins (addr0, addr1,
 wmask0) to 0.04 ns, which no cell meets. The constraints set a design slew
-limit of 0.5 ns, the limit that the same views give the macros' other
-inputs, and the flow and sign-off hold those pins to it.
+limit of 0.75 ns, and the flow's run-time copy of the SRAM views keeps its own
+0.5 ns default on every macro input, so the macros see 0.5 ns at most.
