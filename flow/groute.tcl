@@ -31,10 +31,26 @@ if {[catch {global_route -verbose -congestion_iterations $congestion_iterations 
 }
 write_db $build/5_1_groute_first.odb
 
-# NO REPAIR ON ROUTE ESTIMATES
-# Repair is left to the tree stage (placement estimates) and the ECO stage (extracted wires). Here, with
-# incremental routing, every net that repair_design changed re-ran the router's congestion iterations, and its
-# first pass had not ended after 25 minutes.
+# HOLD ON ROUTE ESTIMATES
+# The tree stage repairs hold on placement estimates, and on the global route's estimate a few clk_core to clk_cfg
+# paths then missed by 0.01 ns under the 0.75 ns hold window. Hold alone is repaired here, and only the nets that
+# the repair touched are routed again.
+estimate_parasitics -global_routing
+if {[sta::worst_slack -min] < $hold_margin_route} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin_route
+    set_detail_padding
+    detailed_placement -max_displacement {1000 200}
+    check_placement -verbose
+    if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt} message]} {
+        error "global route after hold repair ends with overflow ($message)"
+    }
+}
+
+# No electrical repair runs on route estimates. It is left to the tree stage (placement estimates) and the ECO stage
+# (extracted wires), because with incremental routing every net that repair_design changed re-ran the router's
+# congestion iterations, and its first pass had not ended after 25 minutes.
+
 # ANTENNAS
 # The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too.
 repair_antennas -iterations 5 -ratio_margin $antenna_margin
