@@ -59,11 +59,15 @@ proc arrivals {pin} {
 # Clock gates are no sinks of the tree, so their clock pins are left out.
 set sinks {}
 set flop_clock {}
+set core_ss {}
 foreach pin [all_registers -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {[string match *dlclkp* $cell]} continue
     dict for {key time} [arrivals $pin] {
         dict lappend sinks $key $time
+        if {$key eq {clk_core ss}} {
+            dict set core_ss [string map {\\ ""} [get_full_name [$pin instance]]] $time
+        }
         if {![string match sky130_sram_* $cell]} {
             dict set flop_clock [string map {\\ ""} [get_full_name [$pin instance]]] [lindex $key 0]
         }
@@ -108,6 +112,55 @@ if {$mode eq "func"} {
         }
         set times [lsort -real $times]
         figure "func gate output spread $corner" [expr {[lindex $times end] - [lindex $times 0]}] $spread_limit
+    }
+
+    # STAGES OF THE LATEST SINKS
+    # clk_core's insertion at ss is split at the root mux and the gate outputs, against the specification's
+    # budget, for the latest sink behind each gate and the latest ungated sink.
+    set budget {trunk 0.6 mux 0.8 gate 0.5 tree 1.3}
+    set mux_in [dict get [arrivals [get_pins u_mux_core.u_mux/A0]] {clk_core ss}]
+    set mux_out [dict get [arrivals [get_pins u_mux_core.u_mux/X]] {clk_core ss}]
+    set owner {}
+    foreach gate $gates {
+        set nets [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                } else {
+                    dict set owner [string map {\\ ""} [$inst getName]] [get_full_name $gate]
+                }
+            }
+        }
+    }
+    set latest {}
+    dict for {name time} $core_ss {
+        set branch [expr {[dict exists $owner $name] ? [dict get $owner $name] : "ungated"}]
+        if {![dict exists $latest $branch] || $time > [lindex [dict get $latest $branch] 1]} {
+            dict set latest $branch [list $name $time]
+        }
+    }
+    puts [format "func clk_core ss stages: trunk %.3f (budget %.1f), root mux %.3f (budget %.1f)" \
+        $mux_in [dict get $budget trunk] [expr {$mux_out - $mux_in}] [dict get $budget mux]]
+    dict for {branch found} $latest {
+        lassign $found name time
+        if {$branch eq "ungated"} {
+            puts [format "func clk_core ss stages: %-18s gate   -   tree %.3f (budget %.1f), total %.3f at %s" \
+                $branch [expr {$time - $mux_out}] [expr {[dict get $budget gate] + [dict get $budget tree]}] $time $name]
+        } else {
+            set gate_out [dict get [arrivals [get_pins $branch/GCLK]] {clk_core ss}]
+            puts [format "func clk_core ss stages: %-18s gate %.3f (budget %.1f), tree %.3f (budget %.1f), total %.3f at %s" \
+                [lindex [split $branch .] 0] [expr {$gate_out - $mux_out}] [dict get $budget gate] \
+                [expr {$time - $gate_out}] [dict get $budget tree] $time $name]
+        }
     }
 
     # GATED SHARE
