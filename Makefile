@@ -237,14 +237,21 @@ signoff: gds $(VIEW_FILES)
 CI_DB = $(BUILD)/4_1_gpl.odb
 
 ci-place: $(CI_DB)
+	@mkdir -p $(BUILD)/ci
 	PLACED_DB=$(CI_DB) $(OPENROAD) -log $(BUILD)/ci/check_place.log flow/check_place.tcl
 
+# The flow to global placement shares nothing with the bench, coverage and mutants, so the two run side by side.
 ci:
 	python3 -m pytest -q model
-	signoff run -j $(THREADS) signoff/limpet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	bash tests/reset_x/run.sh
-	bash tests/gating/run.sh
-	$(MAKE) ci-place
+	@mkdir -p $(BUILD)
+	@$(MAKE) ci-place >$(BUILD)/ci-place.log 2>&1 & place=$$!; \
+	status=0; \
+	signoff run -j $(THREADS) signoff/limpet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci || status=1; \
+	bash tests/reset_x/run.sh || status=1; \
+	bash tests/gating/run.sh || status=1; \
+	wait $$place || { echo "FAIL: flow to global placement"; status=1; }; \
+	cat $(BUILD)/ci-place.log; \
+	exit $$status
 	signoff run -j $(THREADS) signoff/limpet.toml --early $(CI_DB) --out build/signoff/ci-early
 	PLACED_DB=$(CI_DB) FLOORPLAN_DB=$(BUILD)/3_pdn.odb openroad -exit -no_splash -no_init tests/floorplan/check.tcl
 

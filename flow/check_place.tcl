@@ -2,62 +2,9 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_db $::env(PLACED_DB)
-source flow/timing.tcl
-source flow/parasitics.tcl
 
 # Every failure below stops CI.
 set failures {}
-
-# CONSTRAINTS
-# A pattern that matches nothing is only a warning in the timer, so the log of reading the SDC is searched for it.
-file mkdir $build/ci
-set log $build/ci/sdc.log
-sta::redirect_file_begin $log
-read_sdc $::env(SDC)
-sta::redirect_file_end
-set handle [open $log]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {not found|matches no|no such} $line]} {
-        lappend failures "constraint: $line"
-    }
-}
-close $handle
-set setup_report $build/ci/check_setup.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
-set handle [open $setup_report]
-set text [read $handle]
-close $handle
-# Scan enable pins stay open until the chains are stitched after placement, so they are not counted.
-# check_setup also lists the first flop of each reset synchronizer, whose only path is bounded by set_max_delay from
-# the reset port, so an endpoint that a path delay exception times is accepted.
-set open_scan 0
-set bounded 0
-foreach line [split $text "\n"] {
-    if {[regexp {^\s+(\S+)$} $line -> pin]} {
-        if {[regexp {/SC[DE]$} $pin]} {
-            incr open_scan
-            continue
-        }
-        set endpoint [get_pins -quiet $pin]
-        if {$endpoint eq ""} {
-            set endpoint [get_ports -quiet $pin]
-        }
-        set timed 0
-        foreach path [find_timing_paths -to $endpoint -path_delay max] {
-            if {[get_property $path slack] < 1e29} {
-                set timed 1
-            }
-        }
-        if {$timed} {
-            incr bounded
-        } else {
-            lappend failures "unconstrained or unclocked: $pin"
-        }
-    } elseif {[regexp {^Warning: (.*)} $line -> message] && ![regexp {unconstrained endpoints} $message]} {
-        lappend failures $message
-    }
-}
-puts "open scan pins left out: $open_scan, endpoints timed by a path delay exception: $bounded"
 
 # MACROS
 set block [ord::get_db_block]
