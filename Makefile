@@ -249,6 +249,7 @@ ci:
 	signoff run -j $(THREADS) signoff/limpet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/gating/run.sh || status=1; \
+	bash tests/schedule/run.sh || status=1; \
 	wait $$place || { echo "FAIL: flow to global placement"; status=1; }; \
 	cat $(BUILD)/ci-place.log; \
 	exit $$status

@@ -350,11 +350,11 @@ drives the gate's GATE pin directly.
    * - correlation
      - cycles 2 and 3 of a dwell with a link to correlate, then its own busy
        until the last handoff
-     - cycles 1034 to 1087 and 0 to 2
+     - cycles 1035 to 1087 and 0 to 2
    * - calibration
      - the two cycles ahead of each handoff, then its own busy until the last
        output of the link is taken
-     - cycles 46 to 72
+     - cycles 47 to 72
    * - Doppler
      - calibration busy, or its own busy (input pending, zero-fill, a frame
        being transformed, unsent cell records)

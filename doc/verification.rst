@@ -332,6 +332,79 @@ record comparison alone. With ``late_enable`` the correlator's restart takes
 four edges and its clock runs on edges its enable did not ask for, and the
 workload run fails for missing records.
 
+Schedule simulation
+~~~~~~~~~~~~~~~~~~~
+
+The schedule simulation (``tests/schedule/run.sh``) wraps the testbench in
+``limpet_schedule_tb`` and runs ``workload`` and ``partial``. It watches the
+gated clocks, the chip selects of the ten macros and the link tag in the
+calibration, and holds them in every cycle to the schedule and the idle
+windows of Limpet-CSP design specification (Schedule in the dwell, Clock
+gating). The testbench itself must stay at the ports for sign-off, so the
+mutants check does not run these checks. They are:
+
+- the averaging clock has no edge in cycles 3 to 31 and 547 to 575, and none
+  in a dwell without a link apart from cycles 0 to 2, which finish the write
+  tail of the link before
+- the correlation clock has edges only in cycles 3 to 1034 of a dwell that
+  correlates a link
+- the calibration clock has no edge in cycles 47 to 72, and none outside a
+  dwell that correlates a link and cycles 0 to 46 of the dwell after it
+- all five enables are low at the end of the run, once the block is idle
+- the write select of each averaging macro is active exactly in cycles 34 to
+  545, 578 to 1087 and 0 to 1 of the next dwell, on the four macros of the
+  link's set, and consecutive links use opposite sets
+- the read select of each averaging macro is active exactly in cycles 63 to
+  542 and 607 to 1086 on the link's own set and in cycles 4 to 1027 on the set
+  written in the dwell before
+- the two corner-turn macros are never read on the same Doppler edge, and a
+  run makes 1,024 reads for each frame sent (16 buffer loads and 16 record
+  reads a cell) and 32 writes a sweep plus 512 a frame (a value or a zero for
+  each cell and snapshot, and 16 bins written back a cell)
+- from the edge after each handoff until the last output of the link is
+  taken, the calibration offers in every cycle the tag that came with the pass
+
+The idle windows of the correlation and calibration regions start one cycle
+after the last handoff and the last output, because each enable follows the
+request of the cycle before and the edge that ends that cycle still reaches
+the region.
+
+The variants build a changed copy of one RTL file under the work folder and
+show that each check can fail. Four of them are survivors of the mutants
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - variant
+     - change
+     - checks that fail
+   * - gates_on
+     - averaging and calibration gate enables tied to 1
+     - averaging and calibration clocks
+   * - corr_gate_on
+     - correlation gate enable tied to 1 (survivor)
+     - correlation clock
+   * - corr_request_on
+     - correlation enable requested in every cycle (survivor)
+     - correlation clock, enables at the end
+   * - avg_selects_on
+     - write select of avg_mem[5] and read select of avg_mem[2] held active
+     - averaging macro writes and reads, from cycle 0, then the records
+   * - ct_read_on
+     - read select of ct_mem[1] held active (survivor)
+     - corner-turn accesses
+   * - tag_bit
+     - bit 24 of the calibration's link tag register inverted at its output
+       (survivor)
+     - link tag, in every second cycle
+
+In every variant except ``avg_selects_on`` the records still equal the
+model's, so only these checks see the change. On the RTL of 1ef5259 the clean
+run passes all 18 checks, and each variant takes about 65 s with its build at
+two threads.
+
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
@@ -339,11 +412,19 @@ All eleven runs pass under ``signoff run signoff/limpet.toml --only
 design,bench`` (17 of 17 items), with ``link_cycles`` 1,088 and
 ``latency_cycles`` 2,232, in about 27 s including the build. The gating
 simulation passes its 14 checks, and ``tests/reset_x/run.sh`` passes 2,640
-checks of the control outputs after reset. Coverage reaches the bar (lines
-and branches over 90%). Mutants: 25 of the 30 drawn over all modules are
-caught against a bar of 26, and the control-logic draw passes. The survivors
-are listed in signoff/pending with the reason each is out of reach of a short
-run.
+checks of the control outputs after reset. Coverage reaches the bar (lines and
+branches over 90%). Mutants: 25 of the 30 drawn over all modules are caught
+against a bar of 26, and the control-logic draw passes with 18 of 20
+(``signoff run signoff/limpet.toml --only mutants`` on 1ef5259, 747 s at two
+threads). None of the five survivors changes a port, so the testbench cannot
+catch them. Four fail the schedule simulation, which looks inside the block
+and is not part of the mutants check. These are the correlation enable stuck
+on (drawn twice, once at the gate), the read select of ct_mem[1] stuck on and
+the inverted sweep bit of the calibration's link tag. The fifth is a lost
+reset of the valid flop at the end of the Doppler read pipeline. After a core
+reset it loads one word into the transform buffer at the first Doppler edge,
+and the next frame's sixteen loads replace it before a term reads it, so no
+check here sees it. The survivors are listed in signoff/pending.
 
 Three faults were found by these runs and fixed in the RTL:
 

@@ -1,0 +1,238 @@
+`timescale 1ns / 1ps
+
+module limpet_schedule_tb;
+
+    localparam int DWELL = 1088;
+    localparam int MAX_DWELLS = 256;
+    localparam int CHECKS = 8;
+
+    limpet_tb bench ();
+
+    // GATED CLOCKS, ENABLES AND MACRO SELECTS
+    logic [4:0] enables;
+    logic [3:0] gated_clock;
+    logic [7:0] avg_write;
+    logic [7:0] avg_read;
+    logic [1:0] ct_write;
+    logic [1:0] ct_read;
+
+    assign enables = {bench.dut.en_out, bench.dut.en_dop, bench.dut.en_cal, bench.dut.en_corr, bench.dut.en_avg};
+    assign gated_clock = {bench.dut.clk_dop, bench.dut.clk_cal, bench.dut.clk_corr, bench.dut.clk_avg};
+
+    int gated_edges [4] = '{0, 0, 0, 0};
+
+    for (genvar region = 0; region < 4; region++) begin : count
+        always @(posedge gated_clock[region])
+            gated_edges[region]++;
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : avg_pins
+        assign avg_write[index] = !bench.dut.avg_mem[index].u_avg_mem.u_macro.csb0;
+        assign avg_read[index] = !bench.dut.avg_mem[index].u_avg_mem.u_macro.csb1;
+    end
+
+    for (genvar index = 0; index < 2; index++) begin : ct_pins
+        assign ct_write[index] = !bench.dut.ct_mem[index].u_ct_mem.u_macro.csb0;
+        assign ct_read[index] = !bench.dut.ct_mem[index].u_ct_mem.u_macro.csb1;
+    end
+
+    // RESULTS
+    string check_name [CHECKS] = '{"averaging clock stopped in its idle windows",
+                                   "correlation clock stopped in its idle windows",
+                                   "calibration clock stopped in its idle windows",
+                                   "every region stopped once the block is idle",
+                                   "averaging macro writes on the schedule",
+                                   "averaging macro reads on the schedule",
+                                   "corner-turn accesses only for fill, transform and cell records",
+                                   "calibration holds its link's tag"};
+    int errors [CHECKS];
+    int checked [CHECKS];
+    string first_error [CHECKS];
+
+    initial
+        for (int check = 0; check < CHECKS; check++) begin
+            errors[check] = 0;
+            checked[check] = 0;
+            first_error[check] = "";
+        end
+
+    task automatic judge(input int check, input bit ok, input string detail);
+        checked[check]++;
+        if (!ok) begin
+            if (errors[check] == 0)
+                first_error[check] = detail;
+            errors[check]++;
+        end
+    endtask
+
+    // LINKS BY DWELL
+    // A link averaged in dwell k is correlated in dwell k + 1, and its calibration tail ends in dwell k + 2.
+    bit averaged [MAX_DWELLS];
+    int link_set [MAX_DWELLS];
+
+    initial
+        for (int dwell = 0; dwell < MAX_DWELLS; dwell++) begin
+            averaged[dwell] = 1'b0;
+            link_set[dwell] = -1;
+        end
+
+    function automatic bit in_range(input int cycle, input int first, input int last);
+        return cycle >= first && cycle <= last;
+    endfunction
+
+    // Whether the edge that ends a cycle may reach a region. The enable follows the request of the cycle before, so the
+    // edges that end cycle 1034, after the last handoff, and cycle 46, after the last output, still arrive.
+    function automatic bit edge_allowed(input int region, input int position);
+        int dwell;
+        int cycle;
+        bit link_now;
+        bit link_before;
+        bit link_tail;
+
+        dwell = position / DWELL;
+        cycle = position % DWELL;
+        link_now = averaged[dwell];
+        link_before = dwell >= 1 && averaged[dwell - 1];
+        link_tail = dwell >= 2 && averaged[dwell - 2];
+        case (region)
+            0: return (link_now && (in_range(cycle, 32, 546) || cycle >= 576)) || (link_before && cycle <= 2);
+            1: return link_before && in_range(cycle, 3, 1034);
+            default: return !in_range(cycle, 47, 72) && ((link_before && cycle >= 3) || (link_tail && cycle <= 46));
+        endcase
+    endfunction
+
+    // PER CYCLE CHECKS
+    // At the falling edge of clk_core the selects hold their value for the current cycle, and the gated edge
+    // counts tell which regions the edge that began it reached.
+    int gated_seen [4] = '{0, 0, 0, 0};
+    logic [1:0] ct_write_before = 2'b00;
+    logic [1:0] ct_read_before = 2'b00;
+    int ct_reads [2] = '{0, 0};
+    int ct_writes [2] = '{0, 0};
+    int sweeps = 0;
+    bit tag_open = 1'b0;
+    bit tag_loading = 1'b0;
+    logic [35:0] tag_expected = '0;
+    logic [35:0] tag_offered = '0;
+
+    always @(negedge bench.clk_core) begin
+        int position;
+        int dwell;
+        int cycle;
+        bit reached [4];
+        bit allowed [3];
+        int set_now;
+        int set_before;
+        bit expected;
+        string where;
+
+        for (int region = 0; region < 4; region++) begin
+            reached[region] = gated_edges[region] != gated_seen[region];
+            gated_seen[region] = gated_edges[region];
+        end
+
+        position = bench.core_edge - 1;
+        if (bench.rst_core_n && position >= 0 && position < MAX_DWELLS * DWELL && !bench.failed) begin
+            dwell = position / DWELL;
+            cycle = position % DWELL;
+            where = $sformatf("dwell %0d cycle %0d", dwell, cycle);
+            if (bench.sweep_active && dwell >= bench.sweep_first_dwell && dwell < bench.sweep_first_dwell + bench.sweep_dwells
+                    && !averaged[dwell]) begin
+                averaged[dwell] = 1'b1;
+                if ((dwell - bench.sweep_first_dwell + 1) % bench.sweep_links == 0)
+                    sweeps++;
+            end
+
+            // regional clocks and corner-turn accesses on the edge that ended the cycle before
+            if (position >= 1) begin
+                // Two loops, because Verilator 5.046 faults on the function and the task called in one.
+                for (int region = 0; region < 3; region++)
+                    allowed[region] = edge_allowed(region, position - 1);
+                for (int region = 0; region < 3; region++)
+                    judge(region, !reached[region] || allowed[region],
+                          $sformatf("dwell %0d cycle %0d: edge reached the region", (position - 1) / DWELL, (position - 1) % DWELL));
+                if (reached[3]) begin
+                    for (int index = 0; index < 2; index++) begin
+                        ct_reads[index] += int'(ct_read_before[index]);
+                        ct_writes[index] += int'(ct_write_before[index]);
+                    end
+                    judge(6, ct_read_before != 2'b11, $sformatf("dwell %0d cycle %0d: both corner-turn macros read",
+                                                                (position - 1) / DWELL, (position - 1) % DWELL));
+                end
+            end
+
+            // set of the link, taken from its first write and held to the end of its tail
+            if (averaged[dwell] && cycle == 34) begin
+                if (avg_write == 8'h0F)
+                    link_set[dwell] = 0;
+                else if (avg_write == 8'hF0)
+                    link_set[dwell] = 1;
+                judge(4, link_set[dwell] >= 0, $sformatf("%s: write selects %b, one whole set expected", where, avg_write));
+                if (dwell >= 1 && averaged[dwell - 1] && link_set[dwell] >= 0)
+                    judge(4, link_set[dwell] != link_set[dwell - 1], $sformatf("%s: link written into set %0d, the set of the link before",
+                                                                               where, link_set[dwell]));
+            end
+            set_now = averaged[dwell] && cycle >= 34 ? link_set[dwell] : -1;
+            set_before = dwell >= 1 && averaged[dwell - 1] ? link_set[dwell - 1] : -1;
+
+            // averaging macros, on the ungated clock
+            for (int index = 0; index < 8; index++) begin
+                expected = (set_now == index / 4 && (in_range(cycle, 34, 545) || cycle >= 578))
+                           || (set_before == index / 4 && cycle <= 1);
+                judge(4, avg_write[index] == expected, $sformatf("%s: avg_mem[%0d] write select %b, schedule %b", where, index,
+                                                                 avg_write[index], expected));
+                expected = (set_now == index / 4 && (in_range(cycle, 63, 542) || in_range(cycle, 607, 1086)))
+                           || (set_before == index / 4 && in_range(cycle, 4, 1027));
+                judge(5, avg_read[index] == expected, $sformatf("%s: avg_mem[%0d] read select %b, schedule %b", where, index,
+                                                                avg_read[index], expected));
+            end
+
+            // link tag in the calibration, every cycle from the edge after the handoff to the last output
+            if (tag_loading) begin
+                tag_expected = tag_offered;
+                tag_open = 1'b1;
+            end
+            if (tag_open)
+                judge(7, bench.dut.cal_tag === tag_expected, $sformatf("%s: calibration tag %h, handed over %h", where,
+                                                                       bench.dut.cal_tag, tag_expected));
+            if (bench.dut.cal_valid && bench.dut.cal_out_ready && bench.dut.cal_lag == 8'd255)
+                tag_open = 1'b0;
+            tag_loading = bench.dut.corr_valid && bench.dut.corr_ready;
+            tag_offered = bench.dut.corr_out_tag;
+        end
+        ct_write_before = ct_write;
+        ct_read_before = ct_read;
+    end
+
+    // VERDICT
+    final begin
+        int frames;
+        bit ok;
+        string detail;
+
+        // Every cell takes one write a snapshot, a value or a zero. A transformed frame adds 16 buffer loads, 16 bins
+        // written back and 16 record reads for each of its 32 cells.
+        frames = bench.expected_count[1] / 32;
+        if (bench.passed) begin
+            judge(6, ct_reads[0] + ct_reads[1] == 1024 * frames, $sformatf("%0d and %0d reads for %0d frames, %0d expected",
+                                                                           ct_reads[0], ct_reads[1], frames, 1024 * frames));
+            judge(6, ct_writes[0] + ct_writes[1] == 32 * sweeps + 512 * frames,
+                  $sformatf("%0d and %0d writes for %0d sweeps and %0d frames, %0d expected", ct_writes[0], ct_writes[1], sweeps,
+                            frames, 32 * sweeps + 512 * frames));
+            judge(3, enables == 5'b0, $sformatf("enables %b at the end", enables));
+        end
+
+        for (int check = 0; check < CHECKS; check++) begin
+            ok = bench.passed && checked[check] > 0 && errors[check] == 0;
+            detail = $sformatf("%0d of %0d samples wrong", errors[check], checked[check]);
+            if (errors[check] > 0)
+                detail = {detail, ", first at ", first_error[check]};
+            if (!bench.passed)
+                detail = {detail, ", run ended early"};
+            $display("SCHEDULE %s %s: %s", ok ? "PASS" : "FAIL", check_name[check], detail);
+        end
+        $display("SCHEDULE %s records equal the model's", bench.passed ? "PASS" : "FAIL");
+        $display("corner-turn accesses: reads %0d and %0d, writes %0d and %0d", ct_reads[0], ct_reads[1], ct_writes[0], ct_writes[1]);
+    end
+
+endmodule
