@@ -224,6 +224,7 @@ signoff: gds $(VIEW_FILES)
 	bash tests/scan_shift/run.sh $(BUILD)/6_final.v $(BUILD)/4_scan/chains.txt || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/gating/run.sh || status=1; \
+	bash tests/gating/run.sh netlist $(BUILD)/6_final.v || status=1; \
 	for mode in func shift; do \
 		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(VIEW_SPEF) SPEF_FF=$(VIEW_SPEF) \
 			$(OPENROAD) -log $(BUILD)/clock_report_$$mode.log flow/clock_report.tcl || status=1; \

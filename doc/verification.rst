@@ -306,31 +306,30 @@ Gating simulation
 ~~~~~~~~~~~~~~~~~
 
 The gating simulation (``tests/gating/run.sh``) wraps the testbench in
-``limpet_gating_tb``, runs the workload, and watches the five gated clocks and
-their enables inside the block. It counts, for each clk_core edge, whether
-each gated clock also rose. Its checks are:
+``limpet_gating_tb``, runs the workload, and watches the five gated clocks,
+their enables and the requests at the enable flops' inputs. It is exit
+criterion 3, and runs on the RTL and, with ``run.sh netlist FILE``, on the
+final netlist in zero delay (runs/region-restart.rst). Its checks are:
 
-- the averager stops at least once in period 0 and once in period 17 of every
-  averaged link
-- the correlator stops at least once in cycles 1030 to 1087 of every dwell in
-  which it works
-- the calibration region stops at least once in cycles 0 to 199 of the dwell
-  after its link, between the last output of one link and the first of the
-  next
-- every gated clock rises exactly on the edges its enable asks for, and within
-  two edges of the enable rising, so within three cycles of the request
-- every record equals the model's
+- the averager misses an edge in cycles 3 to 31 and 547 to 575 of every
+  averaged link and is back at cycles 32 and 576
+- the correlator stops between its last handoff and cycle 2 and is back at
+  cycle 3, and the calibration region stops in cycles 47 to 72 and is back at
+  73, whenever another link follows
+- the Doppler and output regions each stop and restart at least once inside
+  one dwell while links are in flight
+- every gated clock rises exactly on the edges its enable asks for, and every
+  request is followed by a gated edge within three cycles
+- every expected record arrives whole, with its words counted, and equals the
+  model's
 
-The script prints one line a check and ends with ``N passed, N failed``. It
-exits with an error on any failure. To show that the checks can fail it
-builds changed copies of the top level under ``build/tb/gating``:
-``run.sh forced_on`` ties the averager's gate enable to 1, and
-``run.sh late_enable`` delays the correlator's enable by three cycles.
-With ``forced_on`` the averager checks fail on all 32 links while the records
-still match, which shows that a region that never stops goes unnoticed by the
-record comparison alone. With ``late_enable`` the correlator's restart takes
-four edges and its clock runs on edges its enable did not ask for, and the
-workload run fails for missing records.
+The script prints one line a check and ends with ``N passed, N failed``. The
+changed copies of the top level show that the checks fail: ``forced_on``
+ties the averager's enable to 1 (3 checks fail, the records still match),
+``all_on`` ties all five (11 fail), and ``late_enable`` delays the
+correlator's enable by three cycles (10 fail, among them the restart, which
+takes five cycles). A missing netlist, or one without the ten gate and enable
+flop instances, fails the run.
 
 Schedule simulation
 ~~~~~~~~~~~~~~~~~~~
