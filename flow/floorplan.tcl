@@ -72,14 +72,25 @@ switch $arrangement {
         set least_width [expr {4 * $avg_width + 5 * $side_gap}]
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_width + 2 * $face_gap + 2 * $row_pitch}]
     }
+    upright {
+        set least_width [expr {4 * $avg_width + 2 * $row_end_gap + 3 * $row_inner_gap}]
+        set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $side_gap + 2 * $row_pitch}]
+    }
     default {
         error "unknown arrangement $arrangement"
     }
 }
-set width [expr {max($width, $least_width)}]
-set height [expr {max($height, $least_height)}]
-set width [expr {ceil($width / 0.46) * 0.46}]
-set height [expr {ceil($height / 2.72) * 2.72}]
+if {$arrangement eq "upright"} {
+    # The rows are wider than the ratio allows, so the core keeps its area and gives up height. The height is rounded
+    # down, because rounding it up put the die over the specification's area.
+    set width [expr {ceil(max($width, $least_width) / 0.46) * 0.46}]
+    set height [expr {max(floor($core_area / $width / 2.72), ceil($least_height / 2.72)) * 2.72}]
+} else {
+    set width [expr {max($width, $least_width)}]
+    set height [expr {max($height, $least_height)}]
+    set width [expr {ceil($width / 0.46) * 0.46}]
+    set height [expr {ceil($height / 2.72) * 2.72}]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$width + 2 * $die_margin_x}] [expr {$height + 2 * $die_margin_y}]] \
@@ -236,6 +247,33 @@ switch $arrangement {
         set hub_x [expr {($core_left + $ct0_left) / 2.0}]
         set hub_y $middle
     }
+    upright {
+        # North row, set 0, read face south, and south row, set 1, read face north, aligned lane by lane
+        set top [snap_top [expr {$core_top - $face_channel}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg $i] [expr {$core_left + $row_end_gap + $i * ($avg_width + $row_inner_gap)}] \
+                [expr {$top - $avg_height}]
+        }
+        set north_bottom [expr {$top - $avg_height}]
+        set top [snap_top [expr {$core_bottom + $face_channel + $avg_height + $row_pitch}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg [expr {$i + 4}]] [expr {$core_left + $row_end_gap + $i * ($avg_width + $row_inner_gap)}] \
+                [expr {$top - $avg_height}]
+        }
+        set south_top $top
+
+        # Corner-turn macros upright at the east end of the middle band, beside the Doppler and output logic, with a
+        # logic column between them. Centred in height, they leave a strip of logic above and below, each wider than
+        # channel_width, so that the read faces of both rows open onto cells and take no blockage.
+        set top [snap_top [expr {$north_bottom - ($north_bottom - $south_top - $ct_height) / 2.0}]]
+        set ct1_left [expr {$core_right - $side_gap - $ct_width}]
+        set ct0_left [expr {$ct1_left - $ct_column - $ct_width}]
+        put [lindex $ct 1] $ct1_left [expr {$top - $ct_height}]
+        put [lindex $ct 0] $ct0_left [expr {$top - $ct_height}]
+
+        set hub_x [expr {($core_left + $core_right) / 2.0}]
+        set hub_y [expr {($top + $north_bottom) / 2.0}]
+    }
 }
 
 # ROWS AND TAPS
@@ -388,7 +426,7 @@ set die_height [expr {$height + 2 * $die_margin_y}]
 # Each edge's pins are spread over the stretches of that edge that no macro closes off, in proportion to their
 # length, so that every pin opens onto logic or a channel and no pin net has to run under a macro.
 proc open_stretches {side} {
-    global pin_reach pin_corner
+    global pin_reach pin_corner pin_overhang
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -415,7 +453,7 @@ proc open_stretches {side} {
             right  { set near [expr {[$core xMax] / double($dbu) - $x1 < $pin_reach}]; set span [list $y0 $y1] }
         }
         if {$near} {
-            lappend closed $span
+            lappend closed [list [expr {[lindex $span 0] + $pin_overhang}] [expr {[lindex $span 1] - $pin_overhang}]]
         }
     }
     set stretches {}
@@ -457,9 +495,14 @@ proc constrain_pins {names side} {
 }
 # The band and the rows keep their pins between macros. The ring keeps each edge whole, because there the stretches are short
 # and the ADC pins crowded into them (runs/routability-trial.rst).
-if {$arrangement in {band rows east}} {
+# The upright south edge holds 126 pins, 252 um at the 2 um spacing, where its gaps give 205 um, so there a stretch
+# reaches pin_overhang in front of each macro and the face channel carries those nets to the gap.
+if {$arrangement in {band rows east upright}} {
     set pin_reach 60.0
     set pin_corner 20.0
+    if {$arrangement ne "upright"} {
+        set pin_overhang 0.0
+    }
     constrain_pins $west left
     constrain_pins $north top
     constrain_pins $east right

@@ -49,7 +49,10 @@ set arrangement [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : 
 set face_channel 35.0     ;# wiring strip, without rows, in front of a macro face that looks at the core edge
 set edge_reach 60.0       ;# a macro nearer the core edge than this has its strip's rows cut away
 set row_min_width 14.0    ;# shortest row piece kept, the tap pitch
-set ct_column 100.0       ;# logic column between the two corner-turn macros of the east arrangement
+set ct_column 100.0       ;# logic column between the two corner-turn macros of the east and upright arrangements
+set row_end_gap 35.0      ;# upright: end macro of a row to the core edge
+set row_inner_gap 52.0    ;# upright: between neighbouring macros of a row
+set pin_overhang 15.0     ;# upright: reach of a pin stretch in front of a macro, along its face channel
 set side_gap 35.0         ;# between macros where only side pins meet
 set face_gap 60.0         ;# between macros whose pin faces meet
 set row_pitch 6.9         ;# two standard-cell rows
@@ -98,6 +101,18 @@ set macro_orientation {
         avg_mem[7].u_avg_mem.u_macro R0
         ct_mem[0].u_ct_mem.u_macro R90
         ct_mem[1].u_ct_mem.u_macro R90
+    }
+    upright {
+        avg_mem[0].u_avg_mem.u_macro MX
+        avg_mem[1].u_avg_mem.u_macro MX
+        avg_mem[2].u_avg_mem.u_macro MX
+        avg_mem[3].u_avg_mem.u_macro MX
+        avg_mem[4].u_avg_mem.u_macro R0
+        avg_mem[5].u_avg_mem.u_macro R0
+        avg_mem[6].u_avg_mem.u_macro R0
+        avg_mem[7].u_avg_mem.u_macro R0
+        ct_mem[0].u_ct_mem.u_macro R0
+        ct_mem[1].u_ct_mem.u_macro R0
     }
     rows {
         avg_mem[0].u_avg_mem.u_macro MX
