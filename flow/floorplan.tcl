@@ -76,6 +76,11 @@ switch $arrangement {
         set least_width [expr {4 * $avg_width + 2 * $row_end_gap + 3 * $row_inner_gap}]
         set least_height [expr {2 * $face_channel + 2 * $avg_height + $ct_height + 2 * $side_gap + 2 * $row_pitch}]
     }
+    island {
+        set least_width [expr {4 * $avg_width + 3 * $tooth_gap}]
+        set least_height [expr {$avg_width + $island_below + $ct_height + $island_above + $avg_height + $face_channel + \
+            $row_pitch}]
+    }
     default {
         error "unknown arrangement $arrangement"
     }
@@ -85,6 +90,11 @@ if {$arrangement eq "upright"} {
     # down, because rounding it up put the die over the specification's area.
     set width [expr {ceil(max($width, $least_width) / 0.46) * 0.46}]
     set height [expr {max(floor($core_area / $width / 2.72), ceil($least_height / 2.72)) * 2.72}]
+} elseif {$arrangement eq "island"} {
+    # Rounded up, the 48% outline makes a die of 3,191,721 um2, over the specification's limit, so the island rounds to
+    # the nearest site and row.
+    set width [expr {max(round($width / 0.46), ceil($least_width / 0.46)) * 0.46}]
+    set height [expr {max(round($height / 2.72), ceil($least_height / 2.72)) * 2.72}]
 } else {
     set width [expr {max($width, $least_width)}]
     set height [expr {max($height, $least_height)}]
@@ -274,6 +284,38 @@ switch $arrangement {
         set hub_x [expr {($core_left + $core_right) / 2.0}]
         set hub_y [expr {($top + $north_bottom) / 2.0}]
     }
+    island {
+        # North row, set 0, read faces south. The end macros are flush with the core edge on their four-pin side, so
+        # that the three gaps between them are wide enough for the write-face nets that leave the north strip.
+        set gap [expr {($width - 4 * $avg_width) / 3.0}]
+        set top [snap_top [expr {$core_top - $face_channel}]]
+        for {set i 0} {$i < 4} {incr i} {
+            put [lindex $avg $i] [expr {$core_left + $i * ($avg_width + $gap)}] [expr {$top - $avg_height}]
+        }
+        set north_bottom [expr {$top - $avg_height}]
+
+        # South comb, set 1, turned with the four-pin face on the core edge. The teeth pair up at each end, read face
+        # to write face across a tooth gap, and the finger between the pairs takes the south pins and the logic that
+        # serves them. The inner teeth read into that finger.
+        set first [snap_side_pins [expr {$core_left + $face_channel}] west]
+        set last [snap_side_pins [expr {$core_right - $face_channel - $avg_height}] east]
+        set teeth [list $first [snap_side_pins [expr {$first + $avg_height + $tooth_gap}] west] \
+            [snap_side_pins [expr {$last - $tooth_gap - $avg_height}] east] $last]
+        foreach inst [lrange $avg 4 7] x $teeth {
+            put $inst $x $core_bottom
+        }
+        set comb_top [expr {$core_bottom + $avg_width}]
+
+        # Corner-turn macros flush with the west and east core edges on their six-pin side, at the ends of the band
+        # between the row and the comb. They stand as low as the channel under them allows, so that the one over
+        # them is wide enough to hold cells.
+        set top [snap_top [expr {$comb_top + $island_below + $ct_height + $row_pitch}]]
+        put [lindex $ct 0] $core_left [expr {$top - $ct_height}]
+        put [lindex $ct 1] [expr {$core_right - $ct_width}] [expr {$top - $ct_height}]
+
+        set hub_x [expr {($core_left + $core_right) / 2.0}]
+        set hub_y [expr {($comb_top + $north_bottom) / 2.0}]
+    }
 }
 
 # ROWS AND TAPS
@@ -426,7 +468,7 @@ set die_height [expr {$height + 2 * $die_margin_y}]
 # Each edge's pins are spread over the stretches of that edge that no macro closes off, in proportion to their
 # length, so that every pin opens onto logic or a channel and no pin net has to run under a macro.
 proc open_stretches {side} {
-    global pin_reach pin_corner pin_overhang
+    global pin_reach pin_corner pin_overhang pin_stretch
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -460,12 +502,12 @@ proc open_stretches {side} {
     set start $low
     foreach span [lsort -real -index 0 $closed] {
         lassign $span from to
-        if {$from - $start >= 10.0} {
+        if {$from - $start >= $pin_stretch} {
             lappend stretches [list $start [expr {min($from, $high)}]]
         }
         set start [expr {max($start, $to)}]
     }
-    if {$high - $start >= 10.0} {
+    if {$high - $start >= $pin_stretch} {
         lappend stretches [list $start $high]
     }
     return $stretches
@@ -497,7 +539,7 @@ proc constrain_pins {names side} {
 # and the ADC pins crowded into them (runs/routability-trial.rst).
 # The upright south edge holds 126 pins, 252 um at the 2 um spacing, where its gaps give 205 um, so there a stretch
 # reaches pin_overhang in front of each macro and the face channel carries those nets to the gap.
-if {$arrangement in {band rows east upright}} {
+if {$arrangement in {band rows east upright island}} {
     set pin_reach 60.0
     set pin_corner 20.0
     if {$arrangement ne "upright"} {

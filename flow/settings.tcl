@@ -59,10 +59,26 @@ set row_pitch 6.9         ;# two standard-cell rows
 set top_edge_offset 0.6   ;# macro top edge above a routing-cell line, so that its top pins lie in the cell above its blockages
 set macro_halo 2.0
 set channel_width 80.0    ;# widest gap between macros that gets a soft blockage, the band's five gaps a row
+set pin_stretch 10.0      ;# shortest open stretch of a core edge that takes pins
 set die_margin_x 9.66
 set die_margin_y 8.16
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+
+# The island arrangement's widths come from the nets that cross each gap (runs/outline-island.rst). A routing
+# track is counted at 2.39 per um across a vertical gap (met2 and met4) and 2.94 per um along a horizontal one (met1
+# and met3), after the global router's capacity cuts, with one routing cell added for each macro edge.
+if {$arrangement eq "island"} {
+    set tooth_gap 42.0        ;# between two turned teeth, a read face against a write face, 72 nets
+    set island_below 83.0     ;# under a corner-turn macro, its write face, two teeth's gaps and west pins, 201 nets
+    set island_above 51.0     ;# over it, its read face, the north row's read faces and west pins, 107 nets
+    set pin_stretch 50.0      ;# keeps the south pins out of the wiring gaps between teeth
+
+    # At 48% the cells need every row, so only the gaps under the floorplan check's 70 um are left to wires. With
+    # the 80 um of the other arrangements the channels beside the corner-turn macros were blocked too, and global
+    # placement saw cells at 0.84 of the free area before repair and 0.93 after it.
+    set channel_width 70.0
+}
 
 # Macro orientation by arrangement
 set macro_orientation {
@@ -114,6 +130,18 @@ set macro_orientation {
         ct_mem[0].u_ct_mem.u_macro R0
         ct_mem[1].u_ct_mem.u_macro R0
     }
+    island {
+        avg_mem[0].u_avg_mem.u_macro R180
+        avg_mem[1].u_avg_mem.u_macro MX
+        avg_mem[2].u_avg_mem.u_macro MX
+        avg_mem[3].u_avg_mem.u_macro MX
+        avg_mem[4].u_avg_mem.u_macro R270
+        avg_mem[5].u_avg_mem.u_macro R270
+        avg_mem[6].u_avg_mem.u_macro MYR90
+        avg_mem[7].u_avg_mem.u_macro MYR90
+        ct_mem[0].u_ct_mem.u_macro MY
+        ct_mem[1].u_ct_mem.u_macro R0
+    }
     rows {
         avg_mem[0].u_avg_mem.u_macro MX
         avg_mem[1].u_avg_mem.u_macro MX
@@ -141,6 +169,11 @@ set strap5_pitch 27.2
 # pins' nets were routed through the macro's blocked cells (runs/routability-trial.rst). The phase depends on the
 # band's height: the pair that holds the macro is the one nearest the band's middle.
 set strap5_offset 15.67
+# The island's turned macros stand on the south core edge, so there the first strap pair lies over their lower
+# supply pins.
+if {$arrangement eq "island"} {
+    set strap5_offset 2.23
+}
 
 # PLACEMENT
 # With the edge strips kept for wires the cells fill about 0.49 of the rows outside the channel blockages before repair,
@@ -151,6 +184,12 @@ set global_padding 1      ;# sites right of each cell in global placement, kept 
 # left 2,425 met1 shorts and spacing violations in the densest logic, where the router found no met1 access to
 # neighbouring pins (runs/first-pass.rst).
 set detail_padding 1
+# The island at 48% has no room for that site. With it, cells and padding filled 81% of the rows after repair, and
+# legalization moved cells 17.6 um on average and stretched the wire length by 79% (runs/outline-island.rst).
+if {$arrangement eq "island"} {
+    set global_padding 0
+    set detail_padding 0
+}
 
 # Every legalization uses the same padding. conb_1 beside some cells breaks the kit's npc.2 rule. Cells that the
 # legalizer may not move (the clock hub, the trunks, and unchanged cells in the ECO) get none, since the hub's cells

@@ -242,7 +242,7 @@ if {[catch {
             continue
         }
         set orient [dict get $wanted $name]
-        if {$orient ni {R0 MX R90 R270 MXR90 MYR90}} {
+        if {$orient ni {R0 MX MY R180 R90 R270 MXR90 MYR90}} {
             lappend wrong "$name is meant to be $orient, which is neither a row nor a side orientation"
         } elseif {[$inst getOrient] ne $orient} {
             lappend wrong "$name is [$inst getOrient], meant to be $orient"
