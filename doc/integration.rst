@@ -126,9 +126,9 @@ Hold uncertainty is 0.05 ns on every clock.
 - In the SDC clk_cfg is entered as 26.666 ns, exactly twice clk_core. With
   the rounded 26.667 ns the timer would find edges 1 ps apart between the two
   clocks and time paths against them.
-- The clk_cfg and clk_core trees share no buffer inside the block. The short
-  paths between them carry about 0.39 ns of hold requirement at ff, so hold
-  buffers are expected there.
+- The clk_cfg and clk_core trees share no buffer inside the block. With the
+  clk_cfg window below, a clk_core to clk_cfg path needs 0.75 ns of hold
+  margin at ff, and the flow puts hold buffers on those paths.
 - Each functional clock enters through its own ``limpet_clock_mux``
   (u_mux_core, u_mux_cfg, u_mux_host), which selects scan_clk while
   scan_mode is 1.

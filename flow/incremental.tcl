@@ -48,42 +48,34 @@ proc unlock {locked} {
     }
 }
 
-# Returns the counts of changed instances, touched nets and destroyed wires.
+# A net whose pins changed loses its wires. A resized cell keeps the wires on its pins, which the router mends
+# where the new pin shapes leave them open or shorted, so that a resized flop does not take its whole clock leaf
+# and scan net with it. Returns the counts of changed instances, touched nets and destroyed wires.
 proc unroute_changes {snapshot} {
     set block [ord::get_db_block]
     lassign $snapshot instances nets
-    set touched {}
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {[dict exists $instances $name] && [dict get $instances $name] eq $now} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
+        if {![dict exists $instances $name] || [dict get $instances $name] ne $now} {
+            incr changed
         }
     }
+    set touched 0
+    set destroyed 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-            dict set touched $name 1
-        }
-    }
-    set destroyed 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+        if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pins $net]} continue
+        incr touched
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
         }
     }
-    return [list $changed [dict size $touched] $destroyed]
+    return [list $changed $touched $destroyed]
 }
 
 # ANTENNA REPAIR ON A ROUTED DATABASE
