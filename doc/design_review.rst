@@ -43,7 +43,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
        calibration region has no gap either.
      - Each pass is handed to a buffer in the calibration region in one
        transfer. Every region's idle window is stated in the specification.
-     - gating simulation, each region stopped at least once a link
+     - gating simulation, every region stopped and restarted against the
+       specification's idle windows, on the RTL and the final netlist
+       (runs/region-restart.rst, runs/fourth-pass.rst)
    * - DR-4
      - serious
      - One capture bank per macro on either gate loses reads in the prefix
@@ -125,8 +127,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        (runs/routability-trial.rst): open. At 30% the band with wiring-only
        edge strips and 60 um face gaps beside the corner-turn macros routes
        globally with no overflow (band 6), against 12,777 for the best ring;
-       nothing routes at 48%, and detailed routing does not yet end clean.
-       Listed as utilization and routability
+       at 48% the ring, the upright rows (runs/outline-upright.rst) and the
+       island (runs/outline-island.rst) all overflow, and detailed routing
+       does not yet end clean (284 violations in the fourth pass). Listed as
+       limpet:goals:die_area_um2, utilization and routability
    * - DR-14
      - serious
      - A north row facing only south leaves 42 pins of each averaging macro
@@ -151,8 +155,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
      - clock report: 3.867 ns on the first routed database
-       (runs/first-pass.rst), 3.521 ns at ss with OCV on the third pass's
-       (runs/third-pass.rst): open, 0.021 ns over
+       (runs/first-pass.rst), 3.521 ns on the third pass's, 3.407 ns at ss
+       with OCV on the fourth pass's, with the insertion split by stage
+       against the budget (runs/fourth-pass.rst, runs/clock-insertion.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -162,14 +167,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
      - clock report in shift mode: scan_clk skew 0.700 ns at ss on the
        first routed database (runs/first-pass.rst), 0.494 ns on the third
-       pass's (runs/third-pass.rst): met
+       pass's and 0.459 ns on the fourth pass's (runs/fourth-pass.rst): met
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
        0.21 ns of clock-to-Q.
      - Hold buffers are budgeted on those paths.
-     - sign-off hold at ff: +0.036 ns on the first pass and +0.089 ns on
-       the third (runs/third-pass.rst), both modes: met
+     - sign-off hold at ff: +0.036 ns on the first pass, +0.089 ns on the
+       third, and +0.055 ns on the fourth with the clk_cfg window of 0.75 ns
+       hold uncertainty in the SDC (runs/fourth-pass.rst), both modes: met
    * - SR-1
      - serious
      - A core reset withdrew the word offered on the result port and cut the

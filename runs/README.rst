@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst` and `third-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst` and `region-restart.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -250,3 +250,51 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 95 after the first route (68 at the turned corner-turn macros), 412 after the antenna round (139 there)
      - 706,148 (global route)
+   * - ECO stage on the 44b23c5 routed database, eco.tcl of 44b23c5 at 6 threads (runs/eco-stage.rst)
+     - ECO detailed route stopped in its iteration 1
+     - +0.914 (extracted, before the ECO)
+     - 0.00 (extracted)
+     - -0.002 (extracted, ff)
+     - not run
+     - 21,887 after the ECO route's iteration 0
+     - not reported
+   * - antenna round, incremental, on the 44b23c5 first route, 4 threads (runs/antenna-round.rst)
+     - second route, four iterations
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - 95 before, 3,146 after iteration 0, 118 after iteration 3; 2 antenna nets
+     - not reported
+   * - balance on global routes, tree and global-route stages on the 44b23c5 placement, 4 threads (runs/clock-insertion.rst)
+     - global route with the clock tree
+     - +0.58 (route estimate, after hold repair)
+     - 0.00 (route estimate)
+     - +0.06 (route estimate)
+     - 0
+     - not run
+     - not reported
+   * - upright at 48%, 2 threads, uncommitted arrangement on 1ef5259 (runs/outline-upright.rst)
+     - detailed placement, stopped after 80 minutes; a five-iteration trial global route of the global placement
+     - -3.59 (global placement)
+     - -204.52 (global placement)
+     - not reported
+     - 108,778 in the trial
+     - not run
+     - 655,727 (global placement, after repair)
+   * - island at 48%, 2 threads, arrangement on 1ef5259 (runs/outline-island.rst)
+     - global route with the clock tree, 50 iterations, stopped on overflow
+     - -6.91 (placement estimates after the tree)
+     - -43.06 (placement estimates)
+     - +0.08 (placement estimates)
+     - 97,895
+     - not run
+     - not reported
+   * - fourth pass: ``make signoff`` of 646d3d9 from a clean clone, 8 threads, ECO=skip, end to end (runs/fourth-pass.rst)
+     - GDS, views, a whole sign-off run and our own scripts
+     - +0.74 (tree, placement), +0.35 (route estimate), +0.170 (sign-off)
+     - 0.00 (sign-off)
+     - +0.07 (route estimate), +0.055 (sign-off, ff)
+     - 0
+     - 123 after the first route, 284 after the antenna round (153 in sign-off's check); 20 in the kit's deck
+     - 676,960 (sign-off)
