@@ -398,9 +398,11 @@ foreach net $branch_nets {
 puts "macro clock pins: $macro_count buffered"
 
 # LEAF SPLIT
-# A leaf buffer with 50 flops takes 0.5 ns at ss. Leaf buffers with more than leaf_size sinks are halved along
-# the longer side of their sinks, each half driven by a copy at its middle. Leaves are halved before the wide
-# nodes are split, because each half adds a load to its node.
+# A leaf buffer with 50 flops takes 0.5 ns at ss. Leaf buffers with more than leaf_size sinks, or whose sinks span
+# more than leaf_reach (half the perimeter of their box), are halved along the longer side of their sinks, each half
+# driven by a copy at its middle. A leaf of 14 flops over 368 x 117 um reached 184 ps of clock slew at tt against
+# 150 ps (runs/fourth-pass.rst). Leaves are halved before the wide nodes are split, because each half adds a load
+# to its node.
 set leaf_count 0
 foreach net $branch_nets {
     foreach node [tree_nets $net] {
@@ -412,10 +414,12 @@ foreach net $branch_nets {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] <= $leaf_size} continue
+        if {[llength $loads] < 2} continue
         if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
         set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
         set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $loads] <= $leaf_size && $span <= $leaf_reach} continue
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
         set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
         set half [expr {[llength $ordered] / 2}]

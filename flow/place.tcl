@@ -15,8 +15,13 @@ file mkdir $reports
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 
-# ELECTRICAL REPAIR
+# INPUT BUFFERS
+# Every data input port drives one buffer of its own, so that the chip's wire ends at a known load and no port net
+# fans into the logic. The fourth pass left 13 AXI inputs driving logic directly (runs/fourth-pass.rst).
 set_dont_use $dont_use
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 

@@ -253,6 +253,7 @@ set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16
 set pair_fanout 6             ;# buffer loads on a node that is inverted with them
 set leaf_size 30              ;# sinks on a leaf buffer before it is halved
+set leaf_reach 250.0          ;# half perimeter of a leaf's sinks before it is halved, um
 set balance_route_iterations 5 ;# congestion rounds of the global route that times the balance
 
 # GLOBAL ROUTE

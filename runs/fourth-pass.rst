@@ -61,8 +61,10 @@ record; open: mutants, routing, antenna, drc, lvs, electrical, goals.
 
       fail slew/func/tt_025C_1v80: 183.62 ps (at most 150), u_avg.sample[34]$_DFF_P_/CLK; 108 of 8992 pins over
 
-  The averaging region's leaves lie along the north and south edges, the
-  farthest from the hub. It is listed as limpet:clocks.
+  The leaf buffer of that flop, clkbuf_leaf_8_clk_avg (clkbuf_16), drives
+  14 sample flops spread over 368 x 117 um beside the west ADC pins. Leaf
+  clusters may be 300 um across, and the leaf split halves a leaf by its
+  count of sinks only. It is listed as limpet:clocks.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,20 @@ cut the counts, and neither is gone.
 
 Not checked: the ECO stage did not run in this build (ECO=skip); its trial
 on this routed database is in runs/eco-stage.rst.
+
+Fixes after the run
+-------------------
+
+Two misses have a cause in the flow, and both fixes were run through the
+tree stage on the fourth pass's global placement (6 threads), not routed:
+
+- place.tcl puts a buf_4 on every data input port (buffer_ports). It
+  inserted 46, where a first trial without a named cell took the delay cell
+  clkdlybuf4s15_1.
+- the leaf split also halves a leaf whose sinks span more than 250 um (half
+  perimeter). It halved 186 leaves against 173, the averaging branch's
+  latest sink came 0.18 ns sooner (1.985 against 2.163 ns below the mux on
+  the route estimate), and the Doppler branch, which sets the balance
+  target, 0.05 ns later (2.299 against 2.252), so the next build's insertion
+  should land near 3.45 ns against 3.5. Setup at the tree stage was +0.50 ns
+  and hold +0.10 ns (+0.74 and +0.09 in the fourth pass).
