@@ -52,3 +52,45 @@ get a diode, started from 3,146 on a similar database
 (runs/antenna-round.rst). flow/incremental.tcl therefore now takes the
 wires off only nets whose pins changed, and a resized cell keeps the wires
 on its pins for the router to mend.
+
+Second trial: the fourth pass
+-----------------------------
+
+The same stage, with that rule, ran on the fourth pass's routed database
+(284 violations) at 6 threads. Extracted before the change: setup +0.547 ns
+at ss, hold +0.040 ns at ff, 992 slew and 7 capacitance misses at both
+corners. The repair resized 182 instances and added 73 buffers and 7 hold
+buffers::
+
+    262 instances added, resized or moved, 160 nets touched, 80 wires destroyed
+
+.. list-table::
+   :header-rows: 1
+
+   * - router iteration
+     - 44b23c5, every net of a changed cell unrouted
+     - 646d3d9, only nets whose pins changed
+   * - 0
+     - 21,887
+     - 7,121
+   * - 1
+     - stopped
+     - 2,946
+   * - 4
+     -
+     - 1,263
+   * - 8
+     -
+     - 663
+
+Its antenna round then found 9 nets, added 42 diodes for 22 nets, and
+restarted from 2,116. The rule cut the restart by a factor of three, but the
+stage still ends far above the 284 that the routed database started from,
+because iteration 0 of the router reworks every region that the new and
+resized cells touch. The ECO stage therefore stays out of the build
+(ECO=skip), and slew and capacitance stay open (limpet:electrical). What is
+left to try is a repair that sizes drivers in place without new cells, or
+repair before global route on estimates that include the antenna diodes.
+
+Not checked: the repaired database of this trial was not extracted to the
+end, nor run through sign-off.
