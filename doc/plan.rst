@@ -502,7 +502,11 @@ a width to height ratio of about 1.4. With 493,192 um2 of cells and
 Placement fills about 80% of the free area between the macros, and even at
 40% a full global route ends with 51,438 overflows, most of them nets that
 cross the macros because the channels between them are full
-(runs/routability-trial.rst). The macros block met1 to met3 and most of met4,
+(runs/routability-trial.rst). Two more arrangements at 48%, every macro
+upright with the corner-turn pair beside the Doppler logic, and every macro
+on the perimeter around one piece of logic, overflow as well, with met1 or
+met2 demand at or over the layer's capacity (runs/outline-upright.rst,
+runs/outline-island.rst). The macros block met1 to met3 and most of met4,
 and the north row spans the core from edge to edge, so every channel width
 follows the core width.
 
