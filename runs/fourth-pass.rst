@@ -56,7 +56,9 @@ record; open: mutants, routing, antenna, drc, lvs, electrical, goals.
   The row is removed.
 - record failed because the figures moved (setup -0.488 to +0.170 ns, cell
   area 632,390 to 676,960 um2, power 176.4 to 181.0 mW). A ``signoff run
-  --record`` on the same build renews runs/signoff.csv.
+  --record`` on the same build, with the renewed pending list, wrote
+  runs/signoff.csv and said SIGNOFF OPEN with 20 checks passed; open:
+  mutants, routing, antenna, drc, lvs, clocks, electrical, goals.
 - clocks failed on clock slew at tt, a new miss::
 
       fail slew/func/tt_025C_1v80: 183.62 ps (at most 150), u_avg.sample[34]$_DFF_P_/CLK; 108 of 8992 pins over

@@ -1,16 +1,16 @@
 name,figure,value
 limpet,bench_latency_cycles,2232
 limpet,bench_link_cycles,1088
-limpet,cell_area_um2,632388
+limpet,cell_area_um2,676959
 limpet,core_area_um2,3.85233e+06
 limpet,die_area_um2,3.92251e+06
-limpet,excepted_endpoints,154
+limpet,excepted_endpoints,134
 limpet,exceptions,15
-limpet,hold_slack_ns,0.089489
+limpet,hold_slack_ns,0.054544
 limpet,max_delays_ns,59.999
 limpet,period_ns,13.333
-limpet,power_mw,176.361
-limpet,setup_slack_ns,-0.488209
+limpet,power_mw,180.967
+limpet,setup_slack_ns,0.170223
 limpet,synth_cells,62623
-limpet,timed_endpoints,52470
-limpet,wire_length_um,3.56307e+06
+limpet,timed_endpoints,52460
+limpet,wire_length_um,3.60226e+06
