@@ -256,6 +256,12 @@ set leaf_size 30              ;# sinks on a leaf buffer before it is halved
 set leaf_reach 250.0          ;# half perimeter of a leaf's sinks before it is halved, um
 set balance_route_iterations 5 ;# congestion rounds of the global route that times the balance
 
+# Electrical repair at the tree stage aims under the limits, because sign-off's extracted slews ran above the
+# placement estimate. In the fourth pass 1,212 pins broke the 0.75 ns slew limit at ss, 857 of them by less than 30%
+# (runs/fourth-pass.rst).
+set repair_slew_margin 25
+set repair_cap_margin 20
+
 # GLOBAL ROUTE
 set routing_layers met1-met4
 set clock_layers met3-met4
