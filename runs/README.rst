@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst` and `region-restart.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst` and `fifth-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -298,3 +298,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 123 after the first route, 284 after the antenna round (153 in sign-off's check); 20 in the kit's deck
      - 676,960 (sign-off)
+   * - fifth pass, make signoff of 9705a9d (fifth-pass.rst)
+     - sign-off, ECO skipped
+     - +0.768
+     - 0.00
+     - +0.057
+     - 0
+     - 249 (router), 20 (kit deck)
+     - 688,410
