@@ -402,51 +402,61 @@ puts "macro clock pins: $macro_count buffered"
 # more than leaf_reach (half the perimeter of their box), are halved along the longer side of their sinks, each half
 # driven by a copy at its middle. A leaf of 14 flops over 368 x 117 um reached 184 ps of clock slew at tt against
 # 150 ps (runs/fourth-pass.rst). Leaves are halved before the wide nodes are split, because each half adds a load
-# to its node.
+# to its node. Halving repeats until every leaf is within both limits: after one halving a leaf of 16 flops still
+# spread over 467 um and reached 150.48 ps at tt in the fifth pass (runs/fifth-pass.rst).
 set leaf_count 0
-foreach net $branch_nets {
-    foreach node [tree_nets $net] {
-        set driver [driver_of $node]
-        if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
-        set loads {}
-        foreach iterm [$node getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend loads $iterm
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set pass_count 0
+    foreach net $branch_nets {
+        foreach node [tree_nets $net] {
+            set driver [driver_of $node]
+            if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
+            set loads {}
+            foreach iterm [$node getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
             }
-        }
-        if {[llength $loads] < 2} continue
-        if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
-        set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
-        set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $loads] <= $leaf_size && $span <= $leaf_reach} continue
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
-        set half [expr {[llength $ordered] / 2}]
-        set master [$driver getMaster]
-        set twin [odb::dbInst_create $block $master [$driver getName]_half]
-        set twin_net [odb::dbNet_create $block [$node getName]_half]
-        $twin_net setSigType CLOCK
-        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-        [$twin findITerm X] connect $twin_net
-        foreach iterm [lrange $ordered $half end] {
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        foreach inst [list $driver $twin] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-            set x 0.0
-            set y 0.0
-            foreach iterm $group {
-                lassign [inst_location [$iterm getInst]] ix iy
-                set x [expr {$x + $ix / [llength $group]}]
-                set y [expr {$y + $iy / [llength $group]}]
+            if {[llength $loads] < 2} continue
+            if {[llength [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__clk*]]} continue
+            set xs [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 0}]
+            set ys [lmap iterm $loads {lindex [inst_location [$iterm getInst]] 1}]
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $loads] <= $leaf_size && $span <= $leaf_reach} continue
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set ordered [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+            set half [expr {[llength $ordered] / 2}]
+            set master [$driver getMaster]
+            set twin [odb::dbInst_create $block $master [$driver getName]_half$pass]
+            set twin_net [odb::dbNet_create $block [$node getName]_half$pass]
+            $twin_net setSigType CLOCK
+            [$twin findITerm A] connect [[$driver findITerm A] getNet]
+            [$twin findITerm X] connect $twin_net
+            foreach iterm [lrange $ordered $half end] {
+                $iterm disconnect
+                $iterm connect $twin_net
             }
-            $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
-                [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
-            $inst setPlacementStatus PLACED
+            foreach inst [list $driver $twin] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+                set x 0.0
+                set y 0.0
+                foreach iterm $group {
+                    lassign [inst_location [$iterm getInst]] ix iy
+                    set x [expr {$x + $ix / [llength $group]}]
+                    set y [expr {$y + $iy / [llength $group]}]
+                }
+                $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+                    [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+                $inst setPlacementStatus PLACED
+            }
+            incr leaf_count
+            incr pass_count
         }
-        incr leaf_count
     }
+    puts "leaf split, pass $pass: $pass_count leaves halved"
+    if {$pass_count == 0} break
+}
+if {$pass_count} {
+    error "leaf split: $pass_count leaves halved in the tenth pass, so the halving does not settle"
 }
 puts "leaf split: $leaf_count leaves halved"
 set_detail_padding
