@@ -868,8 +868,7 @@ detailed_placement -max_displacement $reach
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_design_all_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
-    -max_wire_length $repair_wire_length
+repair_design_all_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

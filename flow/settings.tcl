@@ -261,10 +261,6 @@ set balance_route_iterations 5 ;# congestion rounds of the global route that tim
 # (runs/fourth-pass.rst).
 set repair_slew_margin 25
 set repair_cap_margin 20
-# Of the fifth pass's 40 worst slew misses at ss, 30 were placement buffers driving one load over 250 to 700 um of
-# half perimeter, whose routed detours the placement estimate did not see (runs/fifth-pass.rst). Wires longer than
-# this are buffered at the tree stage.
-set repair_wire_length 250.0  ;# um
 
 # GLOBAL ROUTE
 set routing_layers met1-met4
