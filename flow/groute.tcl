@@ -31,6 +31,26 @@ if {[catch {global_route -verbose -congestion_iterations $congestion_iterations 
 }
 write_db $build/5_1_groute_first.odb
 
+# ELECTRICAL REPAIR ON ROUTE ESTIMATES
+# The tree stage's repair works on placement estimates, which miss the detours of wires round the dense logic: in
+# the fifth pass 451 pins broke the slew limit at ss after extraction, and on this route's estimate 396 do. They are
+# repaired here, and the block is routed again from the start, because incremental routing of each repaired net ran
+# the router's congestion iterations again and had not ended after 25 minutes. A wire-length limit at the tree stage
+# instead buffered 1,928 wires and overflowed the correlator logic (runs/routing-hotspot.rst). The timer goes back
+# to placement estimates while the router runs, since it otherwise reads nets that the router has ripped up.
+estimate_parasitics -global_routing
+repair_design_all_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+estimate_parasitics -placement
+set_detail_padding
+detailed_placement -max_displacement {1000 200}
+check_placement -verbose
+if {[catch {global_route -verbose -congestion_iterations $congestion_iterations \
+        -congestion_report_file $reports/congestion_repair.rpt} message]} {
+    write_db $build/5_1_groute_repair.odb
+    error "global route after electrical repair ends with overflow ($message)"
+}
+write_db $build/5_1_groute_repair.odb
+
 # HOLD ON ROUTE ESTIMATES
 # The tree stage repairs hold on placement estimates, and on the global route's estimate a few clk_core to clk_cfg
 # paths then missed by 0.01 ns under the 0.75 ns hold window. Hold alone is repaired here, and only the nets that
@@ -46,10 +66,6 @@ if {[sta::worst_slack -min] < $hold_margin_route} {
         error "global route after hold repair ends with overflow ($message)"
     }
 }
-
-# No electrical repair runs on route estimates. It is left to the tree stage (placement estimates) and the ECO stage
-# (extracted wires), because with incremental routing every net that repair_design changed re-ran the router's
-# congestion iterations, and its first pass had not ended after 25 minutes.
 
 # ANTENNAS
 # The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too.
