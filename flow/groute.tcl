@@ -37,7 +37,9 @@ write_db $build/5_1_groute_first.odb
 # repaired here, and the block is routed again from the start, because incremental routing of each repaired net ran
 # the router's congestion iterations again and had not ended after 25 minutes. A wire-length limit at the tree stage
 # instead buffered 1,928 wires and overflowed the correlator logic (runs/routing-hotspot.rst). The timer goes back
-# to placement estimates while the router runs, since it otherwise reads nets that the router has ripped up.
+# to placement estimates while the router runs. Even so, the second route's log shows warnings EST-0026 (missing
+# route to a pin) up to the message limit of 1,000, all before the route's final report; past the limit the log
+# shows none, so it does not show whether the estimates after the route lack any wire.
 estimate_parasitics -global_routing
 repair_design_all_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
