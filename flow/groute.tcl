@@ -38,8 +38,9 @@ write_db $build/5_1_groute_first.odb
 # the router's congestion iterations again and had not ended after 25 minutes. A wire-length limit at the tree stage
 # instead buffered 1,928 wires and overflowed the correlator logic (runs/routing-hotspot.rst). The timer goes back
 # to placement estimates while the router runs. Even so, the second route's log shows warnings EST-0026 (missing
-# route to a pin) up to the message limit of 1,000, all before the route's final report; past the limit the log
-# shows none, so it does not show whether the estimates after the route lack any wire.
+# route to a pin) up to the message limit of 1,000, all before the route's final report. In a run of the same steps
+# with that warning suppressed during the second route and allowed again after it, the estimate after the route
+# gave none.
 estimate_parasitics -global_routing
 repair_design_all_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
