@@ -276,13 +276,17 @@ set antenna_margin 30
 # The router stops early once clean. At 76d16ae its violations fell over iterations 0 to 9 from 40,967 to 486 in
 # 77 minutes at 12 threads, and iterations 10 to 12 took 82 minutes more for 486 to 358 (runs/second-pass.rst), so
 # the first route ends after iteration 9. What is left over is reported, and the ECO stage's detailed route starts
-# from it.
-set droute_iterations 9
+# from it. With electrical repair on the route's estimate, the first route of e827b2e fell from 41,128 violations
+# to 74 after iteration 7 and to 10 after iteration 9, so iterations past the ninth now work on a few violations and
+# are allowed; the router stops early once clean.
+set droute_iterations 15
 # After the antenna diodes, the router runs again from its first iteration. At 76d16ae five repair passes added 800
 # diodes for 126 pins, and the second route restarted from 8,223 violations (runs/second-pass.rst), so one pass adds
-# a diode per breaking pin and the second route is shorter.
+# a diode per breaking pin and the second route is shorter. In the build of e827b2e its iterations 0 to 6 took 42 to
+# 110 seconds each and ended at 200 violations, still falling (3,887, 1,160, 1,055, 502, 351, 224, 200), so it may
+# run to iteration 20.
 set antenna_post_route_passes 1
-set droute_antenna_iterations 6
+set droute_antenna_iterations 20
 
 # FILL AND VIEWS
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
