@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst` and `fifth-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst` and `sixth-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -306,3 +306,27 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 249 (router), 20 (kit deck)
      - 688,410
+   * - make signoff of 3b9309c (wire length 250 um at the tree stage), 8 threads (routing-hotspot.rst)
+     - global route, stopped on overflow
+     - not reported
+     - not reported
+     - not reported
+     - 289
+     - not run
+     - not reported
+   * - placement trials on the build of 3b9309c: routability-driven, routability-driven on the router's estimate, padding in the hotspot; 4 threads (routing-hotspot.rst)
+     - global route; the second trial crashed in global placement
+     - -4.53 / not reached / +0.65 (global placement)
+     - not reported
+     - not reported
+     - 1,185 / not run / 285
+     - not run
+     - not reported
+   * - sixth pass, make signoff of e827b2e (sixth-pass.rst)
+     - sign-off, ECO skipped
+     - +0.804
+     - 0.00
+     - +0.070
+     - 0
+     - 10 (first route), 200 (router after the antenna round), 39 (kit deck)
+     - 699,850
