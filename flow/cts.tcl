@@ -459,6 +459,73 @@ if {$pass_count} {
     error "leaf split: $pass_count leaves halved in the tenth pass, so the halving does not settle"
 }
 puts "leaf split: $leaf_count leaves halved"
+
+# LEAF PARENTS
+# A leaf stays on the node that the tree builder gave it, and a halved leaf moves to the middle of its half with the
+# node unchanged. In the seventh pass the latest Doppler flops sat on a leaf at 1,392/1,001 um whose node was at
+# 851/849 um, 0.45 ns behind the Doppler tree's other leaves. Each leaf moves to the nearest node at the same depth
+# among those reached from its branch's root, when that node is nearer by more than leaf_parent_gain; the wide-node
+# split below then halves any node that this loads beyond node_fanout. A gate's nodes include those of its macro
+# buffer, which carry the same gated clock. With this and the node clearance below, on the seventh pass's placement
+# the balance's latest clk_core sink on global routes came 2.208 ns after the root mux instead of 2.448 ns.
+proc buffer_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match *__clk*_* [[$driver getMaster] getName]]} break
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+    return $depth
+}
+set moved_leaves 0
+foreach net $branch_nets {
+    set parents {}
+    set leaves {}
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {![string match *__clkbuf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] eq "LOCKED"} continue
+        set buffers 0
+        set others 0
+        foreach iterm [$node getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match *__clk*_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            } else {
+                incr others
+            }
+        }
+        if {$buffers == 0} {
+            lappend leaves $driver
+        } elseif {$others == 0} {
+            dict lappend parents [buffer_depth $driver] $driver
+        }
+    }
+    foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        set parent [driver_of [$input getNet]]
+        if {[$parent getPlacementStatus] eq "LOCKED"} continue
+        set depth [buffer_depth $parent]
+        if {![dict exists $parents $depth]} continue
+        set here [inst_location $leaf]
+        set best $parent
+        set best_distance [distance $here [inst_location $parent]]
+        foreach node [dict get $parents $depth] {
+            set d [distance $here [inst_location $node]]
+            if {$d < $best_distance - $leaf_parent_gain} {
+                set best $node
+                set best_distance $d
+            }
+        }
+        if {$best ne $parent} {
+            $input disconnect
+            $input connect [[$best findITerm X] getNet]
+            incr moved_leaves
+        }
+    }
+}
+puts "leaf parents: $moved_leaves leaves moved to a nearer node"
 set_detail_padding
 detailed_placement -max_displacement $reach
 
@@ -541,6 +608,55 @@ foreach net $branch_nets {
     }
 }
 close $split_report
+
+# NODES CLEAR OF MACROS
+# The tree builder puts a node at the middle of its loads, and the ungated SRAM tree's nodes came to lie in the
+# channels between the northern averaging macros. The global route then ran their nets through the 43 um margin above
+# the macros on met1 (1,057 um in one run), and after extraction the ungated SRAM clocks came 0.45 ns later than the
+# tree stage's estimate (seventh pass). A node within node_clearance of a macro moves out to the side of that zone that
+# faces the middle of the core, so that its wires run over the logic and reach each macro pin from its own side.
+set core_middle [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
+set cleared 0
+foreach net $branch_nets {
+    foreach node [tree_nets $net] {
+        set driver [driver_of $node]
+        if {[$driver getPlacementStatus] eq "LOCKED" || ![string match *__clk*_* [[$driver getMaster] getName]]} continue
+        set leaf 1
+        foreach iterm [$node getITerms] {
+            if {![$iterm isOutputSignal] && [string match *__clk*_* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {$leaf} continue
+        lassign [inst_location $driver] x y
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set left [expr {[$box xMin] / double($dbu) - $node_clearance}]
+            set right [expr {[$box xMax] / double($dbu) + $node_clearance}]
+            set bottom [expr {[$box yMin] / double($dbu) - $node_clearance}]
+            set top [expr {[$box yMax] / double($dbu) + $node_clearance}]
+            if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+            # the side of the macro's zone that faces the middle of the core: above or below it when the middle lies
+            # beyond its top or bottom edge, else beside it
+            lassign $core_middle mx my
+            if {$my < [$box yMin] / double($dbu) || $my > [$box yMax] / double($dbu)} {
+                set y [expr {$my > $top ? $top : $bottom}]
+            } else {
+                set x [expr {$mx > $right ? $right : $left}]
+            }
+        }
+        set master [$driver getMaster]
+        set x [expr {min(max($x, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 5)}]
+        set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
+        if {[list $x $y] ne [inst_location $driver]} {
+            $driver setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+                [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+            incr cleared
+        }
+    }
+}
+puts "nodes clear of macros: $cleared moved"
 set_detail_padding
 detailed_placement -max_displacement $reach
 write_db $reports/trees.odb

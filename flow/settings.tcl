@@ -254,6 +254,8 @@ set pair_inverter sky130_fd_sc_hd__clkinv_16
 set pair_fanout 6             ;# buffer loads on a node that is inverted with them
 set leaf_size 30              ;# sinks on a leaf buffer before it is halved
 set leaf_reach 250.0          ;# half perimeter of a leaf's sinks before it is halved, um
+set leaf_parent_gain 50.0     ;# a leaf moves to another node of its depth only when nearer by this, um
+set node_clearance 90.0       ;# nodes stay this far from any macro: wider than its channels and margins, um
 set balance_route_iterations 5 ;# congestion rounds of the global route that times the balance
 
 # Electrical repair at the tree stage aims under the limits, because sign-off's extracted slews ran above the
