@@ -18,6 +18,7 @@ read_spef -corner ss $reports/routed.spef
 read_spef -corner ff $reports/routed.spef
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -27,35 +28,332 @@ if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
     exit
 }
 
-# STATE BEFORE THE CHANGE
+# SIZING AND BUFFERING IN FREE SITES
+# The slew and capacitance misses left after routing lie on a few dozen nets whose routed wires detour round the dense
+# correlator logic, up to 1,790 um of wire for 328 um between the pins in the seventh pass, most of it on met1 and
+# met2. A general repair added 255 cells and moved others, and the router restarted from 7,121 violations and ended
+# far above where it began (runs/eco-stage.rst). Here no placed cell moves. Each driver of such a net is given the
+# smallest stronger cell of the same function, grown into free sites beside it, whose worst load slew on the extracted
+# wires is within eco_slew_target, which leaves room for the sign-off extraction (9% above this one on the worst net
+# of the seventh pass). Where no stronger cell fits or none is strong enough, which is where the wire's own
+# resistance dominates, a buffer goes into the free site nearest to the middle between the driver and its loads.
+# Only the nets of sized drivers and of new buffers lose their wires.
 source flow/incremental.tcl
+
+# a pin of the timer by the name that a report prints, with its brackets taken literally
+proc report_pin {name} {
+    return [get_pins -quiet [string map {[ \[ ] \]} $name]]
+}
+
+# a pin of the timer by its database name, which keeps the netlist's escapes
+proc timer_pin {name} {
+    return [get_pins -quiet $name]
+}
+
+proc violating_nets {} {
+    set file [file join $::reports checks.rpt]
+    sta::redirect_file_begin $file
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+    set f [open $file]
+    set lines [split [read $f] \n]
+    close $f
+    set nets {}
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+            error "ECO: unparsed line in the check report: $line"
+        }
+        set pin [report_pin $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet [string map {[ \[ ] \]} $name]]
+            if {$pin eq ""} {
+                error "ECO: the check report names $name, which the timer does not know"
+            }
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: no net on $name"
+        }
+        set net [$iterm getNet]
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [timer_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            error "ECO: the timer does not know [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
+# Occupied spans of each row, {y {xmin xmax ...}}, in database units.
+proc row_spans {} {
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    return $spans
+}
+
+# Row segments by their lower edge, {y {{xmin xmax} ...}}; rows stop at the macros' halos.
+proc row_segments {} {
+    set segments {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    return $segments
+}
+
+proc span_free {spans inst x0 x1} {
+    set box [$inst getBBox]
+    set inside 0
+    if {[dict exists $::segments [$box yMin]]} {
+        foreach segment [dict get $::segments [$box yMin]] {
+            lassign $segment a b
+            if {$x0 >= $a && $x1 <= $b} {
+                set inside 1
+            }
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach span [dict get $spans [$box yMin]] {
+        lassign $span a b other
+        if {$other eq $inst} continue
+        if {$a < $x1 && $b > $x0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc stronger_masters {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+        return {}
+    }
+    set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> other_base other_size]} continue
+            if {$other_base ne $base || $other_size <= $size} continue
+            if {[lsort [lmap mterm [$master getMTerms] {$mterm getName}]] ne $pins} continue
+            set dont 0
+            foreach pattern $::dont_use {
+                if {[string match $pattern [$master getName]]} {
+                    set dont 1
+                }
+            }
+            if {!$dont} {
+                lappend found [list $other_size $master]
+            }
+        }
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+# The free place nearest to a point for a cell of the given master, {x y orient} in database units, within
+# eco_buffer_rows rows of the point; rows stop at the macros' halos.
+proc free_place {spans x y master} {
+    set best ""
+    set width [$master getWidth]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        if {abs($row_y - $y) > $::eco_buffer_rows * [$box dy]} continue
+        set site [[$row getSite] getWidth]
+        set taken [lsort -integer -index 0 [lmap span [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}] {
+            lrange $span 0 1}]]
+        set start [$box xMin]
+        foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span a b
+            set gap_end [expr {min($a, [$box xMax])}]
+            if {$gap_end - $start >= $width} {
+                set cx [expr {min(max($x - $width / 2, $start), $gap_end - $width)}]
+                set cx [expr {$start + (($cx - $start) / $site) * $site}]
+                set cost [expr {abs($cx + $width / 2 - $x) + abs($row_y - $y)}]
+                if {$best eq "" || $cost < [lindex $best 3]} {
+                    set best [list $cx $row_y [$row getOrient] $cost]
+                }
+            }
+            set start [expr {max($start, $b)}]
+        }
+    }
+    return [lrange $best 0 2]
+}
+
+# A buffer at the free place nearest to the middle between a net's driver and its loads, driving all the loads.
+proc insert_buffer {spans net driver master index} {
+    set block [ord::get_db_block]
+    lassign [$driver getLocation] dx dy
+    set lx 0.0
+    set ly 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set lx [expr {$lx + $x}]
+        set ly [expr {$ly + $y}]
+        lappend loads $iterm
+    }
+    set lx [expr {$lx / [llength $loads]}]
+    set ly [expr {$ly / [llength $loads]}]
+    set place [free_place $spans [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}] $master]
+    if {$place eq ""} {
+        return ""
+    }
+    lassign $place x y orient
+    set buffer [odb::dbInst_create $block $master eco_buffer_$index]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block eco_net_$index]
+    set output ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+            set output $iterm
+        }
+    }
+    $output disconnect
+    $output connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
 set snapshot [routed_snapshot]
-
-# REPAIR
-# Slew and capacitance first, on the routed wires' delays (the first pass found 6,448 slew misses at ss that the
-# estimates of global route had not shown, runs/first-pass.rst); then hold, since hold buffers cost setup; then
-# setup, which resizes cells and leaves hold alone.
 global_route -start_incremental -allow_congestion
-repair_design_all_nets
-repair_timing -hold -hold_margin $hold_margin_route
-repair_timing -setup -repair_tns 100
+set spans [row_spans]
+set segments [row_segments]
+set sized {}
+set buffered {}
+set buffer_count 0
+set unsized {}
+set report [open $reports/sizing.rpt w]
+foreach net [violating_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+        lappend unsized [$net getName]
+        puts $report [format "%-40s not sized: %s" [$net getName] [expr {$driver eq "" ? "driven by a port" : "clock net"}]]
+        continue
+    }
+    set before [worst_load_slew $net]
+    set old [$driver getMaster]
+    set box [$driver getBBox]
+    set location [$driver getLocation]
+    set done 0
+    foreach master [stronger_masters $driver] {
+        set width [$master getWidth]
+        set placed 0
+        foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+            if {[span_free $spans $driver $x0 [expr {$x0 + $width}]]} {
+                $driver swapMaster $master
+                $driver setLocation $x0 [lindex $location 1]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} continue
+        set after [worst_load_slew $net]
+        if {$after <= $eco_slew_target} {
+            set done 1
+            break
+        }
+    }
+    if {!$done} {
+        # Nothing fits beside the driver or nothing is strong enough: the driver goes back as it was and a buffer
+        # halfway to the loads takes the far part of the wire.
+        $driver swapMaster $old
+        $driver setLocation {*}$location
+        set buffer [insert_buffer $spans $net $driver [[ord::get_db] findMaster $eco_buffer] [incr buffer_count]]
+        if {$buffer eq ""} {
+            lappend unsized [$net getName]
+            puts $report [format "%-40s left: %s %.3f ns, no free site for a buffer" [$net getName] [$old getName] $before]
+            continue
+        }
+        set box [$buffer getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
+        lappend buffered $buffer
+        lassign [$buffer getLocation] x y
+        puts $report [format "%-40s %s %.3f ns, buffered at %.1f %.1f" [$net getName] [$old getName] $before \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        continue
+    }
+    set new_box [$driver getBBox]
+    set spans [dict set spans [$new_box yMin] [lmap span [dict get $spans [$new_box yMin]] {
+        expr {[lindex $span 2] eq $driver ? [list [$new_box xMin] [$new_box xMax] $driver] : $span}}]]
+    lappend sized $driver
+    puts $report [format "%-40s %s -> %s, %.3f -> %.3f ns" [$net getName] [$old getName] [[$driver getMaster] getName] \
+        $before [worst_load_slew $net]]
+}
+puts $report [format "%d drivers sized, %d buffers added, %d nets left" [llength $sized] [llength $buffered] [llength $unsized]]
+close $report
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-set locked [lock_snapshot $snapshot]
-set_detail_padding
-detailed_placement
-unlock $locked
-# Only legality is checked, since the unchanged cells keep the spacing of the placement that they came with.
+# HOLD
+# Hold buffers are new cells: they are placed with every other cell locked, and only nets whose pins changed lose
+# their wires. Setup has been met on every routed database since the fourth pass; a miss stops the stage, since
+# the repair of setup would resize and move cells on routed nets.
+set hold_buffers 0
+if {[sta::worst_slack -min] < 0.0} {
+    set before [sta::worst_slack -min]
+    set sized_snapshot [routed_snapshot]
+    set count [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $hold_margin_route
+    set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $count}]
+    set locked [lock_snapshot $sized_snapshot]
+    set_detail_padding
+    detailed_placement
+    unlock $locked
+    puts [format "ECO: hold %.3f ns before, %d hold buffers" $before $hold_buffers]
+}
+if {[sta::worst_slack -max] < 0.0} {
+    error [format "ECO: setup %.3f ns missed on the routed database" [sta::worst_slack -max]]
+}
+
+# WIRES OF CHANGED CELLS
+# Every net on a sized cell loses its wires, so that the router draws them to the new pins and the long net may
+# take a shorter way than before; so does every net whose pins the hold repair changed.
+lassign [unroute_changes $snapshot] changed touched destroyed
+foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+}
+set out [open $reports/changes.rpt w]
+puts $out "[llength $sized] drivers sized in place, [llength $buffered] buffers added, $hold_buffers hold buffers, $touched nets touched, $destroyed wires destroyed"
+close $out
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
-
-# WIRES OF TOUCHED NETS
-# A net whose pins changed, or whose cells moved or changed size, loses its wires and is routed again.
-lassign [unroute_changes $snapshot] changed touched destroyed
-set out [open $reports/changes.rpt w]
-puts $out "$changed instances added, resized or moved, $touched nets touched, $destroyed wires destroyed"
-close $out
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 set_routing_layers -signal $routing_layers -clock $clock_layers
