@@ -114,7 +114,8 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 	$(OPENROAD) -log $(BUILD)/5_2_droute.log flow/droute.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# The routed wires are extracted and the last setup and hold misses repaired; only touched nets are routed again.
+# The routed wires are extracted and the last slew, capacitance and hold misses repaired; only touched nets are
+# routed again. A second round repairs what the first one's new wires left.
 eco: $(BUILD)/5_3_eco.odb
 # ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
 ECO ?= run
@@ -127,9 +128,13 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 else
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 	EXTRACT_DB=$(BUILD)/5_2_droute.odb EXTRACT_NAME=routed $(OPENROAD) -log $(BUILD)/5_3_extract_routed.log flow/extract.tcl
-	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
+	ECO_ROUND=1 ECO_IN=$(BUILD)/5_2_droute.odb ECO_SPEF=routed ECO_OUT=$(BUILD)/5_3_eco_1.odb \
+		$(OPENROAD) -log $(BUILD)/5_3_eco_1.log flow/eco.tcl
+	EXTRACT_DB=$(BUILD)/5_3_eco_1.odb EXTRACT_NAME=first $(OPENROAD) -log $(BUILD)/5_3_extract_first.log flow/extract.tcl
+	ECO_ROUND=2 ECO_IN=$(BUILD)/5_3_eco_1.odb ECO_SPEF=first ECO_OUT=$(BUILD)/5_3_eco.odb \
+		$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_NAME=repaired $(OPENROAD) -log $(BUILD)/5_3_extract_repaired.log flow/extract.tcl
-	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_repaired.rpt
+	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_first.rpt $(BUILD)/5_eco/slack_repaired.rpt
 endif
 
 # FILL, FINAL DATABASE AND NETLIST

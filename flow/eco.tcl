@@ -1,21 +1,24 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/5_2_droute.odb
+# The stage runs in rounds, each in a session of its own between extractions: ECO_ROUND names the round, ECO_IN
+# and ECO_OUT its databases and ECO_SPEF the extraction of ECO_IN.
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_IN)
 source flow/timing.tcl
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use
 
-set reports $build/5_eco
+set reports $build/5_eco/round_$round
 file mkdir $reports
 
 # EXTRACTED PARASITICS
 # The routed wires were extracted with the kit's rules in a session of their own (extract.tcl), so that the repair
 # sees the delays that the routing gives and not the estimates of global route.
-read_spef -corner ss $reports/routed.spef
-read_spef -corner ff $reports/routed.spef
+read_spef -corner ss $build/5_eco/$::env(ECO_SPEF).spef
+read_spef -corner ff $build/5_eco/$::env(ECO_SPEF).spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +27,7 @@ set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
     puts "ECO: no timing or electrical miss on the routed database, nothing changed"
-    write_db $build/5_3_eco.odb
+    write_db $::env(ECO_OUT)
     exit
 }
 
@@ -221,11 +224,11 @@ proc insert_buffer {spans net driver master index} {
         return ""
     }
     lassign $place x y orient
-    set buffer [odb::dbInst_create $block $master eco_buffer_$index]
+    set buffer [odb::dbInst_create $block $master eco${::round}_buffer_$index]
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set feed [odb::dbNet_create $block eco_net_$index]
+    set feed [odb::dbNet_create $block eco${::round}_net_$index]
     set output ""
     foreach iterm [$driver getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
@@ -364,4 +367,4 @@ if {[check_antennas -report_file $reports/antenna_first.rpt] > 0} {
 }
 check_antennas -report_file $reports/antenna.rpt
 global_connect
-write_db $build/5_3_eco.odb
+write_db $::env(ECO_OUT)
