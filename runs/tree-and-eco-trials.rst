@@ -137,3 +137,15 @@ from its buf_4, 0.82 ns behind the new buffer) and the feed of net21794
 (0.80 ns). The stage took 33 minutes at 4 threads beside two other runs.
 Not done in the trial: sign-off's own extraction and checks on this
 database.
+
+Third run, a second round on the second run's database and its extraction
+(the stage of the commit after 28e9fef): 1 driver sized and 2 buffers
+added, 4 nets touched; the router ended at 4 violations and no net broke
+the antenna ratio. Extracted again::
+
+    worst setup slack 0.943 ns, tns 0.000 ns
+    worst hold slack 0.052 ns, tns 0.000 ns
+    4 slew and 0 capacitance misses
+
+The 4 pins are the loads of the two tree roots above. The round took 19
+minutes at 4 threads beside two other runs.
