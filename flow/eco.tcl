@@ -25,7 +25,47 @@ set dbu [$block getDbUnitsPerMicron]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+
+# late rising arrival of clk_core at ss at each flop and macro clock pin, {pin time}
+proc core_sink_arrivals {} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match *dlclkp* [[[$pin instance] cell] name]]} continue
+        set latest ""
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+                set time [expr {[$path arrival] * 1e9}]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        $paths finish
+        if {$latest ne ""} {
+            lappend found [list $pin $latest]
+        }
+    }
+    if {[llength $found] == 0} {
+        error "ECO: no clk_core arrival at any register clock pin"
+    }
+    return $found
+}
+# clk_core sinks at or after eco_clock_late at ss lose a balance pad (the limit is 3.5 ns), and the sinks behind a
+# removed pad must stay eco_clock_keep or more after the earliest sink.
+set eco_clock_late 3.45
+set eco_clock_keep 0.0
+set core_arrivals [core_sink_arrivals]
+set late_sinks {}
+foreach sink $core_arrivals {
+    if {[lindex $sink 1] >= $eco_clock_late} {
+        lappend late_sinks $sink
+    }
+}
+puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_sinks] $eco_clock_late]
+
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $late_sinks] == 0} {
     puts "ECO: no timing or electrical miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
@@ -246,6 +286,124 @@ set snapshot [routed_snapshot]
 global_route -start_incremental -allow_congestion
 set spans [row_spans]
 set segments [row_segments]
+
+# CLOCK PADS OF LATE SINKS
+# The tree stage's balance pads early leaves on global-route estimates. Where the routed wires then made a padded
+# leaf late, a pad in front of it is taken out: in the eighth pass two averaging macros' outer clock pins, reached
+# along the 43 um margin outside the macro rows on met1, came at 3.503 and 3.460 ns against the 3.5 ns limit, each
+# behind one pad of 0.55 ns. A pad goes only where every sink behind it then still arrives eco_clock_keep or more
+# after the earliest clk_core sink, so that the change cannot widen the skew.
+proc pad_of {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *__clk*_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        if {[string match *_pad_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+# late clk_core arrival at ss at one pin of the tree, for the clock's rising edge, which behind an odd number of
+# inverters is the pin's falling one
+proc pin_arrival {pin} {
+    set latest ""
+    foreach transition {rise fall} {
+        set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+                set time [expr {[$path arrival] * 1e9}]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        $paths finish
+    }
+    if {$latest eq ""} {
+        error "ECO: no clk_core arrival at [get_full_name $pin]"
+    }
+    return $latest
+}
+
+# full names of the flop and macro clock pins behind a clock buffer
+proc pad_sinks {inst} {
+    set names {}
+    set pending [list [[$inst findITerm X] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set cell [[$load getMaster] getName]
+            if {[string match *__clkbuf_* $cell]} {
+                lappend pending [[$load findITerm X] getNet]
+            } elseif {[string match *__clkinv_* $cell]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } else {
+                lappend names [get_full_name [timer_pin "[$load getName]/[[$iterm getMTerm] getName]"]]
+            }
+        }
+    }
+    return $names
+}
+
+set earliest [tcl::mathfunc::min {*}[lmap sink $core_arrivals {lindex $sink 1}]]
+set moved {}
+set pads_out {}
+set report [open $reports/clock_pads.rpt w]
+foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
+    lassign $sink pin time
+    if {[lsearch -exact $moved [get_full_name $pin]] >= 0} continue
+    set pad [pad_of $pin]
+    if {$pad eq ""} {
+        puts $report [format "%-50s %.3f ns, no pad in front of its leaf" [get_full_name $pin] $time]
+        continue
+    }
+    set step [expr {[pin_arrival [timer_pin "[$pad getName]/X"]] - [pin_arrival [timer_pin "[$pad getName]/A"]]}]
+    set behind [pad_sinks $pad]
+    set times {}
+    foreach other $core_arrivals {
+        if {[lsearch -exact $behind [get_full_name [lindex $other 0]]] >= 0} {
+            lappend times [lindex $other 1]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "ECO: no clk_core arrival behind [$pad getName]"
+    }
+    set lowest [tcl::mathfunc::min {*}$times]
+    if {$lowest - $step < $earliest + $eco_clock_keep} {
+        puts $report [format "%-50s %.3f ns, pad %s kept: its sinks would come %.3f ns after the earliest" \
+            [get_full_name $pin] $time [$pad getName] [expr {$lowest - $step - $earliest}]]
+        continue
+    }
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts $report [format "%-50s %.3f ns, pad %s taken out (%.3f ns)" [get_full_name $pin] $time [$pad getName] $step]
+    lappend pads_out [$pad getName]
+    lappend moved {*}$behind
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
+puts $report [format "%d pads taken out, earliest clk_core sink %.3f ns" [llength $pads_out] $earliest]
+close $report
 set sized {}
 set buffered {}
 set buffer_count 0
