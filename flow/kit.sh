@@ -20,13 +20,6 @@ for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
     added=$(grep -c 'ANTENNAGATEAREA' "$out/$macro.lef")
     test "$inputs" -gt 0 && test "$inputs" -eq "$added"
 
-    # The corner-turn macros stand turned, so the free met4 band inside their long faces runs in met4's preferred
-    # direction; it is blocked between the pins (flow/sram_face_obs.py).
-    if [ "$macro" = sky130_sram_2kbyte_1rw1r_32x512_8 ]; then
-        python3 flow/sram_face_obs.py "$out/$macro.lef" >"$out/$macro.lef.new"
-        mv "$out/$macro.lef.new" "$out/$macro.lef"
-    fi
-
     # The 0.04 ns limit on address, mask and select pins stops repair_design (RSZ-0090)
     lib=${macro}_TT_1p8V_25C.lib
     sed '/max_transition *: *0\.04 *;/d' "$sram/lib/$lib" >"$out/$lib"
