@@ -56,6 +56,9 @@ proc core_sink_arrivals {} {
 # removed pad must stay eco_clock_keep or more after the earliest sink.
 set eco_clock_late 3.45
 set eco_clock_keep 0.0
+# leaves whose earliest sink comes more than eco_clock_spread before eco_clock_late get a pad (scan_clk skew limit
+# 0.5 ns, less a margin for the extraction of sign-off)
+set eco_clock_spread 0.40
 set core_arrivals [core_sink_arrivals]
 set late_sinks {}
 foreach sink $core_arrivals {
@@ -65,7 +68,9 @@ foreach sink $core_arrivals {
 }
 puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_sinks] $eco_clock_late]
 
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $late_sinks] == 0} {
+set core_times [lmap sink $core_arrivals {lindex $sink 1}]
+set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $late_sinks] == 0 && $core_spread <= $eco_clock_spread} {
     puts "ECO: no timing or electrical miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
@@ -289,10 +294,13 @@ set segments [row_segments]
 
 # CLOCK PADS OF LATE SINKS
 # The tree stage's balance pads early leaves on global-route estimates. Where the routed wires then made a padded
-# leaf late, a pad in front of it is taken out: in the eighth pass two averaging macros' outer clock pins, reached
+# leaf late, the pad in front of it is changed: in the eighth pass two averaging macros' outer clock pins, reached
 # along the 43 um margin outside the macro rows on met1, came at 3.503 and 3.460 ns against the 3.5 ns limit, each
-# behind one pad of 0.55 ns. A pad goes only where every sink behind it then still arrives eco_clock_keep or more
-# after the earliest clk_core sink, so that the change cannot widen the skew.
+# behind one pad of about 0.5 ns. The pad first gets a stronger cell, grown into free sites beside it, if that
+# brings the sink before eco_clock_late. Failing that it is taken out, but only where every sink behind it then
+# still arrives after the earliest clk_core sink and no sooner than eco_clock_spread before eco_clock_late, so that
+# the change cannot widen the skew: taken out, the pad of avg_mem[6]'s pin left that pin the earliest sink at
+# 2.981 ns, and skew at 0.519 ns.
 proc pad_of {pin} {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -361,6 +369,7 @@ proc pad_sinks {inst} {
 
 set earliest [tcl::mathfunc::min {*}[lmap sink $core_arrivals {lindex $sink 1}]]
 set moved {}
+set clock_sized {}
 set pads_out {}
 set report [open $reports/clock_pads.rpt w]
 foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
@@ -371,6 +380,37 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
         puts $report [format "%-50s %.3f ns, no pad in front of its leaf" [get_full_name $pin] $time]
         continue
     }
+    # First a stronger pad, grown into free sites beside it, that brings the sink before eco_clock_late.
+    set old_master [$pad getMaster]
+    set location [$pad getLocation]
+    set box [$pad getBBox]
+    set faster 0
+    foreach master [stronger_masters $pad] {
+        set width [$master getWidth]
+        foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+            if {[span_free $spans $pad $x0 [expr {$x0 + $width}]]} {
+                $pad swapMaster $master
+                $pad setLocation $x0 [lindex $location 1]
+                if {[pin_arrival $pin] < $eco_clock_late} {
+                    set faster 1
+                }
+                break
+            }
+        }
+        if {$faster} break
+    }
+    if {$faster} {
+        set new_box [$pad getBBox]
+        dict set spans [$new_box yMin] [lmap span [dict get $spans [$new_box yMin]] {
+            expr {[lindex $span 2] eq $pad ? [list [$new_box xMin] [$new_box xMax] $pad] : $span}}]
+        lappend clock_sized $pad
+        lappend moved {*}[pad_sinks $pad]
+        puts $report [format "%-50s %.3f ns, pad %s sized to %s, %.3f ns" [get_full_name $pin] $time [$pad getName] \
+            [[$pad getMaster] getName] [pin_arrival $pin]]
+        continue
+    }
+    $pad swapMaster $old_master
+    $pad setLocation {*}$location
     set step [expr {[pin_arrival [timer_pin "[$pad getName]/X"]] - [pin_arrival [timer_pin "[$pad getName]/A"]]}]
     set behind [pad_sinks $pad]
     set times {}
@@ -383,9 +423,9 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
         error "ECO: no clk_core arrival behind [$pad getName]"
     }
     set lowest [tcl::mathfunc::min {*}$times]
-    if {$lowest - $step < $earliest + $eco_clock_keep} {
-        puts $report [format "%-50s %.3f ns, pad %s kept: its sinks would come %.3f ns after the earliest" \
-            [get_full_name $pin] $time [$pad getName] [expr {$lowest - $step - $earliest}]]
+    if {$lowest - $step < max($earliest + $eco_clock_keep, $eco_clock_late - $eco_clock_spread)} {
+        puts $report [format "%-50s %.3f ns, pad %s kept: its sinks would come at %.3f ns" \
+            [get_full_name $pin] $time [$pad getName] [expr {$lowest - $step}]]
         continue
     }
     set input [[$pad findITerm A] getNet]
@@ -403,6 +443,77 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
     odb::dbNet_destroy $output
 }
 puts $report [format "%d pads taken out, earliest clk_core sink %.3f ns" [llength $pads_out] $earliest]
+
+# PADS FOR EARLY LEAVES
+# Skew is held to 0.5 ns for scan_clk, which drives the same trees, and in the eighth pass it was 0.562 ns: the
+# earliest sinks (2.942 ns for clk_core at ss) sat on leaves that the balance had left unpadded on the global
+# route's estimate. A leaf whose earliest sink comes more than eco_clock_spread before eco_clock_late gets one pad
+# (the tree stage's pad cell) in the free site nearest to it, if its latest sink then stays before eco_clock_late.
+# The step is the median delay of the tree's own pads at ss.
+set steps {}
+foreach inst [$block getInsts] {
+    if {[string match *_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_buffer} {
+        # pads of clk_cfg and clk_host carry no clk_core arrival
+        if {![catch {expr {[pin_arrival [timer_pin "[$inst getName]/X"]] - [pin_arrival [timer_pin "[$inst getName]/A"]]}} delay]} {
+            lappend steps $delay
+        }
+    }
+    if {[llength $steps] >= 200} break
+}
+if {[llength $steps] == 0} {
+    error "ECO: no pad of the tree stage to measure a step on"
+}
+set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+set leaves {}
+foreach sink $core_arrivals {
+    lassign $sink pin time
+    if {[lsearch -exact $moved [get_full_name $pin]] >= 0} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "" || ![string match *__clk*_* [[$leaf getMaster] getName]]} continue
+    set name [$leaf getName]
+    if {[dict exists $leaves $name]} {
+        lassign [dict get $leaves $name] low high
+        dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+    } else {
+        dict set leaves $name [list $time $time]
+    }
+}
+set added_pads 0
+set master [[ord::get_db] findMaster $pad_buffer]
+dict for {name span} $leaves {
+    lassign $span low high
+    if {$low >= $eco_clock_late - $eco_clock_spread || $high + $step >= $eco_clock_late} continue
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    set place [free_place $spans $x $y $master]
+    if {$place eq ""} {
+        puts $report [format "%-50s %.3f to %.3f ns, no free site for a pad" $name $low $high]
+        continue
+    }
+    lassign $place px py orient
+    set pad [odb::dbInst_create $block $master eco${round}_clock_pad_[incr added_pads]]
+    $pad setOrient $orient
+    $pad setLocation $px $py
+    $pad setPlacementStatus PLACED
+    set box [$pad getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $pad]
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block eco${round}_clock_net_$added_pads]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $net
+    puts $report [format "%-50s %.3f to %.3f ns, one pad of %.3f ns" $name $low $high $step]
+}
+puts $report [format "%d pads added in front of early leaves, step %.3f ns" $added_pads $step]
 close $report
 set sized {}
 set buffered {}
@@ -498,7 +609,7 @@ if {[sta::worst_slack -max] < 0.0} {
 # Every net on a sized cell loses its wires, so that the router draws them to the new pins and the long net may
 # take a shorter way than before; so does every net whose pins the hold repair changed.
 lassign [unroute_changes $snapshot] changed touched destroyed
-foreach inst $sized {
+foreach inst [concat $sized $clock_sized] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
