@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst` and `seventh-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst` and `eighth-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -338,3 +338,43 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 10 (first route), 28 (router after the antenna round), 4 (kit deck)
      - 699,847
+   * - tree-stage trial on the seventh pass's placement, 8 threads (tree-and-eco-trials.rst)
+     - global route
+     - +0.64 (tree stage, placement estimate)
+     - 0.00
+     - +0.09 (tree stage)
+     - 0
+     - not run
+     - not reported
+   * - ECO-stage trials on the seventh pass's routed database, three runs, 4 threads (tree-and-eco-trials.rst)
+     - ECO stage and extraction
+     - +0.944 / +0.944 / +0.943 (own extraction)
+     - 0.00
+     - +0.052 (own extraction)
+     - not run
+     - 16 / 16 / 4 (router)
+     - not reported
+   * - eighth pass, make signoff of 28e9fef (eighth-pass.rst)
+     - sign-off, ECO of one round
+     - +0.880
+     - 0.00
+     - +0.030
+     - 0
+     - 61 (first route), 168 (antenna round), 14 (ECO route), 8 (sign-off), 4 (kit deck)
+     - 693,629
+   * - ninth pass, make signoff of 092f3c4, met4 blocked in the corner-turn macros' face bands (eighth-pass.rst)
+     - stopped in the antenna round
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 130 (first route, all at the corner-turn macros)
+     - not reported
+   * - trial: corner-turn macros 0.34 um onto met3 tracks, 6 threads (eighth-pass.rst)
+     - stopped in the first detailed route
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 56 after iteration 11 (eighth pass: 71)
+     - not reported
