@@ -12,8 +12,9 @@ described in Limpet-CSP interface.
 
 Positions, loads and delays below come from the third pass (8276a9d), and
 its hand-off views were made from that build's final database with
-``make views``. A later build moves them, and its own views replace these
-figures.
+``make views``, except the clock insertion table, which comes from the
+tenth pass (df75496). A later build moves them, and its own views replace
+these figures; the other figures were not refreshed from the tenth pass.
 
 Pins
 ----
@@ -166,7 +167,7 @@ Clock insertion
 
 The clk_core tree is built to reach every flop and SRAM clock pin within
 3.5 ns at ss with OCV, to match the capture block's tree. The clk_cfg and
-clk_host trees are built to clk_core's mean insertion.
+clk_host trees are padded towards clk_core's latest sink.
 
 .. list-table::
    :header-rows: 1
@@ -201,32 +202,37 @@ input.
    * - clk_core
      - func
      - 8,100
-     - 3.027 / 3.227 / 3.521 ns
-     - 1.221 / 1.299 / 1.587 ns
+     - 3.051 / 3.172 / 3.500 ns
+     - 1.204 / 1.269 / 1.513 ns
    * - clk_cfg
      - func
      - 825
-     - 3.158 / 3.340 / 3.471 ns
-     - 1.323 / 1.365 / 1.486 ns
+     - 3.234 / 3.339 / 3.467 ns
+     - 1.310 / 1.354 / 1.399 ns
    * - clk_host
      - func
      - 87
-     - 3.189 / 3.212 / 3.235 ns
-     - 1.248 / 1.258 / 1.272 ns
+     - 3.816 / 3.940 / 4.022 ns
+     - 1.493 / 1.538 / 1.571 ns
    * - scan_clk
      - shift
      - 9,012
-     - 3.565 / 3.764 / 4.060 ns
-     - 1.420 / 1.498 / 1.785 ns
+     - 3.899 / 4.041 / 4.374 ns
+     - 1.520 / 1.585 / 1.829 ns
 
-The neighbours' trees must match the mean column. Port budgets count from
-the mean clock arrival at the block's registers, so a neighbour whose
-registers see the clock at the same time sees the budgets below unchanged,
-and any difference comes off one side of every path across the boundary.
-clk_core's maximum at ss is 0.021 ns over the 3.5 ns limit. Skew is 0.494 ns
-in clk_core at ss (limit 0.6 ns), 0.313 and 0.047 ns in clk_cfg and clk_host
-(limit 0.5 ns), and the five gate outputs lie within 0.200 ns of one another
-at ss.
+These figures come from the tenth pass (runs/tenth-pass.rst, df75496); the
+rest of this section, and the pin loads below, from the third pass. The
+neighbours' trees must match the mean column of their own clock. Port
+budgets count from the mean clock arrival at the block's registers, so a
+neighbour whose registers see the clock at the same time sees the budgets
+below unchanged, and any difference comes off one side of every path
+across the boundary. In the tenth pass clk_host's tree comes 0.77 ns after
+clk_core's on average at ss, since the balance pads every branch towards
+the latest clk_core sink. clk_core's maximum at ss rounds to 3.500 ns and
+lies less than 0.5 ps over the 3.5 ns limit. Skew is 0.450 ns in clk_core
+at ss (limit 0.6 ns), 0.233 and 0.205 ns in clk_cfg and clk_host, and
+0.475 ns in scan_clk in shift (limit 0.5 ns), and the five gate outputs lie
+within 0.174 ns of one another at ss.
 
 The clock pins are heavy. clk_core's pin drives 0.184 pF at ss, most of it
 the trunk wire to the first trunk inverter, and clk_cfg's and clk_host's pins

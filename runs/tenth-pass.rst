@@ -1,0 +1,59 @@
+Tenth pass: make signoff of df75496 on the eighth pass's stages
+===============================================================
+
+After the eighth pass (runs/eighth-pass.rst) its clone was brought to
+df75496 and ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran again in
+it. Between 28e9fef and df75496 only the ECO stage changed (flow/eco.tcl
+and its recipe in the Makefile), so every stage before it kept its inputs'
+hashes and was not run again; the ECO stage, fill, GDS, views, sign-off and
+our own scripts were rebuilt. A clean build of df75496 has the same inputs
+at every stage, but was not run. The rebuild took about 80 minutes beside
+the ninth pass and trials.
+
+ECO stage
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction of the routed database
+     - setup +1.004 ns, hold +0.006 ns, 144 slew pins over
+   * - round 1
+     - the late pads of avg_mem[6] and avg_mem[0]'s outer clock pins
+       (3.508 and 3.469 ns) kept, since taken out they would leave those
+       pins at 2.959 and 2.988 ns, before the skew window; 73 pads in front
+       of early leaves (0.317 ns a pad); 11 drivers sized and 20 buffers;
+       168 nets touched. Router 1,293 down to 6, antenna round (9 nets)
+       ended at 16, no net over the ratio
+   * - extraction after round 1
+     - setup +1.122 ns, hold +0.007 ns, 11 slew pins over
+   * - round 2
+     - the two late pads kept again (3.500 and 3.463 ns); 8 more pads in
+       front of early leaves (0.269 ns a pad), the earliest sink having
+       come to 3.039 ns; 2 drivers sized; 12 nets touched. Router 224 down
+       to 4, no antenna round needed
+   * - extraction after round 2
+     - setup +1.122 ns, hold +0.007 ns, 10 slew pins over, no capacitance
+       miss
+
+Clock report
+------------
+
+::
+
+    func clk_core ss insertion                   8100 sinks, min 3.051 mean 3.172 max 3.500
+    func clk_core ss insertion max                    3.500   limit <= 3.5    FAIL
+    func clk_core ss skew                             0.450   limit <= 0.6    PASS
+    func gate output spread ss                        0.174   limit <= 0.3    PASS
+    shift scan_clk ss skew                            0.475   limit <= 0.5    PASS
+
+The report rounds to 3.500 ns but its comparison is on the unrounded
+figure, which lies above 3.5 ns by less than 0.5 ps, at avg_mem[6]'s clk0.
+The pads in front of early leaves brought the earliest clk_core sink from
+2.942 to 3.051 ns, so clk_core's skew fell from 0.562 to 0.450 ns and
+scan_clk's from 0.562 to 0.475 ns, both within their limits again. The
+latest sink stays behind its 0.5 ns pad: a pad of that size can be taken
+out only by making the pin the earliest sink. The stage lines still name
+avg_mem[7] for the ungated branch (see runs/eighth-pass.rst).
