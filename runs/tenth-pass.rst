@@ -57,3 +57,47 @@ scan_clk's from 0.562 to 0.475 ns, both within their limits again. The
 latest sink stays behind its 0.5 ns pad: a pad of that size can be taken
 out only by making the pin the earliest sink. The stage lines still name
 avg_mem[7] for the ungated branch (see runs/eighth-pass.rst).
+
+Sign-off
+--------
+
+Sign-off wrote runs/signoff.csv and said::
+
+    SIGNOFF FAIL limpet (not signed off): 21 passed; failed: antenna; open: mutants, routing, drc, lvs, electrical, goals
+
+``antenna`` failed, as in the eighth pass, only because its pending row
+had nothing left to cover; c90e2ac removes the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth pass
+     - tenth pass
+   * - setup at ss / hold at ff
+     - +0.880 / +0.030 ns
+     - +0.989 / +0.030 ns
+   * - slew pins over at ss / tt / ff, capacitance
+     - 32 / 0 / 0, 0
+     - 35 / 0 / 0, 0; worst _064296_/A1 1.003 ns
+   * - router (sign-off's count)
+     - 8
+     - 4
+   * - sign-off's routing check
+     - 6 met4 spacing, 2 met4 shorts, 2 shorts
+     - 2 met4 spacing (ct_mem[0].u_ct_mem.read_data[16] beside the macro's
+       east face), 2 met4 shorts, 2 shorts (din0[24] onto the unconnected
+       dout0[9] pin of each corner-turn macro)
+   * - kit's DRC deck / LVS shorts / antenna nets
+     - 4 m4.1 / 2 / 0
+     - 4 m4.1 / 2 / 0
+   * - IR drop VPWR / power
+     - 0.56% / 183.50 mW
+     - 0.56% (10.2 mV) / 184.05 mW
+   * - cell area / placed cells
+     - 693,629 um2 / 76,742
+     - 694,773 um2 / 76,830
+
+The ECO stage's own extraction counted 10 slew pins after its second round
+and sign-off's 35: its aim of 0.65 ns does not leave room enough on every
+net, which is not mended here.
