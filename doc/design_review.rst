@@ -129,9 +129,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
        globally with no overflow (band 6), against 12,777 for the best ring;
        at 48% the ring, the upright rows (runs/outline-upright.rst) and the
        island (runs/outline-island.rst) all overflow, and detailed routing
-       does not yet end clean (28 violations in the seventh pass and 14 in
-       the eighth, all at the turned corner-turn macros,
-       runs/seventh-pass.rst, runs/eighth-pass.rst). Listed as
+       does not yet end clean (28 violations in the seventh pass and 4 in
+       the tenth, all at the turned corner-turn macros,
+       runs/seventh-pass.rst, runs/tenth-pass.rst). Listed as
        limpet:goals:die_area_um2, utilization and routability
    * - DR-14
      - serious
@@ -159,12 +159,12 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - clock report: 3.867 ns on the first routed database
        (runs/first-pass.rst), 3.521 ns on the third pass's, 3.407 ns at ss
        with OCV on the fourth pass's, 3.451 ns on the fifth pass's and
-       3.688 ns on the sixth and seventh passes' and 3.503 ns on the
-       eighth pass's (open: the latest sinks are two averaging macros' outer
+       3.688 ns on the sixth and seventh passes', 3.503 ns on the eighth
+       pass's and 3.500 ns, over by under 0.5 ps, on the tenth (open: the latest sinks are two averaging macros' outer
        clock pins behind a balance pad, reached on met1 along the margin
        outside the macro rows), with the insertion split by stage against
        the budget (runs/fourth-pass.rst, runs/clock-insertion.rst,
-       runs/sixth-pass.rst, runs/eighth-pass.rst)
+       runs/sixth-pass.rst, runs/eighth-pass.rst, runs/tenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -175,10 +175,11 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - clock report in shift mode: scan_clk skew 0.700 ns at ss on the
        first routed database (runs/first-pass.rst), 0.494 ns on the third
        pass's, 0.459 ns on the fourth pass's, 0.500 ns on the fifth pass's
-       0.441 ns on the sixth and seventh passes' and 0.562 ns on the eighth
-       pass's (runs/fourth-pass.rst, runs/sixth-pass.rst,
-       runs/eighth-pass.rst): open again, since the earliest sinks of the
-       eighth pass's tree sit on leaves that the balance left unpadded
+       0.441 ns on the sixth and seventh passes', 0.562 ns on the eighth
+       pass's, whose earliest sinks sat on leaves that the balance left
+       unpadded, and 0.475 ns on the tenth's, after the ECO stage padded
+       them (runs/fourth-pass.rst, runs/sixth-pass.rst,
+       runs/eighth-pass.rst, runs/tenth-pass.rst): met
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
