@@ -7,7 +7,7 @@ it. Between 28e9fef and df75496 only the ECO stage changed (flow/eco.tcl
 and its recipe in the Makefile), so every stage before it kept its inputs'
 hashes and was not run again; the ECO stage, fill, GDS, views, sign-off and
 our own scripts were rebuilt. A clean build of df75496 has the same inputs
-at every stage, but was not run. The rebuild took about 80 minutes beside
+at every stage, but was not run. The rebuild took 67 minutes beside
 the ninth pass and trials.
 
 ECO stage
@@ -101,3 +101,8 @@ had nothing left to cover; c90e2ac removes the row.
 The ECO stage's own extraction counted 10 slew pins after its second round
 and sign-off's 35: its aim of 0.65 ns does not leave room enough on every
 net, which is not mended here.
+
+Our own scripts: scan shift 8 of 8 chains, four-state reset 2,640 passed,
+gating 17 of 17 on the RTL and on the final netlist, the clock report 10 of
+11 in func (clk_core insertion) and 2 of 2 in shift, utilization 28.1%
+against 48% (fails).
