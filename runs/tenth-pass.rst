@@ -8,7 +8,7 @@ and its recipe in the Makefile), so every stage before it kept its inputs'
 hashes and was not run again; the ECO stage, fill, GDS, views, sign-off and
 our own scripts were rebuilt. A clean build of df75496 has the same inputs
 at every stage, but was not run. The rebuild took 67 minutes beside
-the ninth pass and trials.
+a local CI run at its end.
 
 ECO stage
 ---------
