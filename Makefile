@@ -119,7 +119,7 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 eco: $(BUILD)/5_3_eco.odb
 # ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
 ECO ?= run
-$(BUILD)/stamp/eco: flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/eco: flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
 	$(call stamp,eco $(ECO))
 ifeq ($(ECO),skip)
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
@@ -174,7 +174,7 @@ $(BUILD)/6_final_gds.png: $(BUILD)/6_final.gds flow/gds_picture.py
 # the tree gets its views without a rebuild from 'make views -o $(BUILD)/6_final.odb'.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
-VIEW_SPEF = $(VIEWS)/limpet.spef
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/limpet_$(corner).spef)
 VIEW_FILES = $(VIEWS)/limpet.gds $(VIEWS)/limpet.lef $(VIEWS)/limpet.v $(VIEWS)/limpet_power.v $(VIEW_SPEF) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/limpet_$(corner).lib) \
 	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/clock_func.rpt $(VIEWS)/clock_shift.rpt
@@ -192,7 +192,7 @@ $(VIEWS)/limpet.lef: $(BUILD)/6_final.odb flow/abstract.tcl flow/settings.tcl
 $(VIEWS)/limpet.v $(VIEWS)/limpet_power.v &: $(BUILD)/6_final.odb flow/view_netlist.tcl flow/settings.tcl
 	$(OPENROAD) -log $(BUILD)/views_netlist.log flow/view_netlist.tcl
 
-$(VIEW_SPEF): $(BUILD)/6_final.odb flow/view_parasitics.tcl flow/settings.tcl
+$(VIEW_SPEF) &: $(BUILD)/6_final.odb flow/view_parasitics.tcl flow/rcx.tcl flow/settings.tcl
 	$(OPENROAD) -log $(BUILD)/views_parasitics.log flow/view_parasitics.tcl
 
 $(VIEWS)/limpet_%.lib: $(VIEW_SPEF) flow/views.tcl flow/settings.tcl constraints/func.sdc
@@ -205,7 +205,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 # The report goes out with its verdicts. A missed limit fails sign-off, not the views, but a report that ends
 # before its count line is an error.
 $(VIEWS)/clock_%.rpt: $(VIEW_SPEF) flow/clock_report.tcl flow/timing.tcl flow/parasitics.tcl constraints/%.sdc
-	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$* SPEF_SS=$(VIEW_SPEF) SPEF_FF=$(VIEW_SPEF) \
+	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$* SPEF_SS=$(VIEWS)/limpet_ss.spef SPEF_FF=$(VIEWS)/limpet_ff.spef \
 		$(OPENROAD) flow/clock_report.tcl >$@.new || true
 	grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $@.new
 	mv -f $@.new $@
@@ -231,7 +231,7 @@ signoff: gds $(VIEW_FILES)
 	bash tests/gating/run.sh || status=1; \
 	bash tests/gating/run.sh netlist $(BUILD)/6_final.v || status=1; \
 	for mode in func shift; do \
-		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(VIEW_SPEF) SPEF_FF=$(VIEW_SPEF) \
+		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(VIEWS)/limpet_ss.spef SPEF_FF=$(VIEWS)/limpet_ff.spef \
 			$(OPENROAD) -log $(BUILD)/clock_report_$$mode.log flow/clock_report.tcl || status=1; \
 	done; \
 	UTILIZATION_DB=$(BUILD)/6_final.odb NETLIST=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/utilization.log \

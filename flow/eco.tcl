@@ -15,10 +15,11 @@ set reports $build/5_eco/round_$round
 file mkdir $reports
 
 # EXTRACTED PARASITICS
-# The routed wires were extracted with the kit's rules in a session of their own (extract.tcl), so that the repair
-# sees the delays that the routing gives and not the estimates of global route.
-read_spef -corner ss $build/5_eco/$::env(ECO_SPEF).spef
-read_spef -corner ff $build/5_eco/$::env(ECO_SPEF).spef
+# The routed wires were extracted on the kit's rules for each corner's RC in a session of their own (extract.tcl),
+# so that the repair sees the delays that the routing gives and not the estimates of global route.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_eco/$::env(ECO_SPEF)_$corner.spef
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,6 +57,10 @@ proc core_sink_arrivals {} {
 # removed pad must stay eco_clock_keep or more after the earliest sink.
 set eco_clock_late 3.45
 set eco_clock_keep 0.0
+# A stronger pad on a late sink only narrows the spread, so it stays wherever it gains this much. On the kit's
+# maximum RC the sinks of the tenth pass's build lie up to 0.09 ns over the limit, and a clkbuf_16 in place of the
+# clkbuf_8 pad of avg_mem[0]'s outer clock pin gains 6 ps.
+set eco_clock_gain 0.003
 # leaves whose earliest sink comes more than eco_clock_spread before eco_clock_late get a pad (scan_clk skew limit
 # 0.5 ns, less a margin for the extraction of sign-off)
 set eco_clock_spread 0.40
@@ -287,6 +292,52 @@ proc insert_buffer {spans net driver master index} {
     return $buffer
 }
 
+# A clock buffer at the free place nearest to the middle between a clock port's pin and its net's loads, driving
+# all the loads on a net of its own. The port keeps the first half of the wire. In the tenth pass clk_host's pin ran
+# 600 um to its first trunk buffer with 0.86 ns of slew at ss, since the tree stage starts the trunk at the region it
+# feeds and puts nothing beside the pin.
+proc insert_port_buffer {spans net master index} {
+    set block [ord::get_db_block]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+        error "ECO: clock net [$net getName] has [llength $bterms] ports"
+    }
+    set pin_box [[lindex $bterms 0] getBBox]
+    set dx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set dy [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set lx 0.0
+    set ly 0.0
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        error "ECO: clock net [$net getName] has no loads"
+    }
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set lx [expr {$lx + $x}]
+        set ly [expr {$ly + $y}]
+    }
+    set lx [expr {$lx / [llength $loads]}]
+    set ly [expr {$ly / [llength $loads]}]
+    set place [free_place $spans [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}] $master]
+    if {$place eq ""} {
+        return ""
+    }
+    lassign $place x y orient
+    set buffer [odb::dbInst_create $block $master eco${::round}_port_buffer_$index]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block eco${::round}_port_net_$index]
+    $out setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    return $buffer
+}
+
 set snapshot [routed_snapshot]
 global_route -start_incremental -allow_congestion
 set spans [row_spans]
@@ -297,7 +348,7 @@ set segments [row_segments]
 # leaf late, the pad in front of it is changed: in the eighth pass two averaging macros' outer clock pins, reached
 # along the 43 um margin outside the macro rows on met1, came at 3.503 and 3.460 ns against the 3.5 ns limit, each
 # behind one pad of about 0.5 ns. The pad first gets a stronger cell, grown into free sites beside it, if that
-# brings the sink before eco_clock_late. Failing that it is taken out, but only where every sink behind it then
+# brings the sink eco_clock_gain or more earlier. Failing that it is taken out, but only where every sink behind it then
 # still arrives after the earliest clk_core sink and no sooner than eco_clock_spread before eco_clock_late, so that
 # the change cannot widen the skew: taken out, the pad of avg_mem[6]'s pin left that pin the earliest sink at
 # 2.981 ns, and skew at 0.519 ns.
@@ -323,7 +374,10 @@ proc pad_of {pin} {
 }
 # late clk_core arrival at ss at one pin of the tree, for the clock's rising edge, which behind an odd number of
 # inverters is the pin's falling one
+# A cell swapped or added leaves the timer's arrivals stale until a search: the eighth to tenth passes read the
+# arrival of the old pad after sizing it, so no pad was ever sized. worst_slack searches what changed first.
 proc pin_arrival {pin} {
+    sta::worst_slack -max
     set latest ""
     foreach transition {rise fall} {
         set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
@@ -380,7 +434,7 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
         puts $report [format "%-50s %.3f ns, no pad in front of its leaf" [get_full_name $pin] $time]
         continue
     }
-    # First a stronger pad, grown into free sites beside it, that brings the sink before eco_clock_late.
+    # First a stronger pad, grown into free sites beside it, that brings the sink eco_clock_gain or more earlier.
     set old_master [$pad getMaster]
     set location [$pad getLocation]
     set box [$pad getBBox]
@@ -391,7 +445,7 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
             if {[span_free $spans $pad $x0 [expr {$x0 + $width}]]} {
                 $pad swapMaster $master
                 $pad setLocation $x0 [lindex $location 1]
-                if {[pin_arrival $pin] < $eco_clock_late} {
+                if {[pin_arrival $pin] <= $time - $eco_clock_gain} {
                     set faster 1
                 }
                 break
@@ -526,6 +580,22 @@ foreach net [violating_nets] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
+    }
+    if {$driver eq "" && [$net getSigType] eq "CLOCK"} {
+        set before [worst_load_slew $net]
+        set buffer [insert_port_buffer $spans $net [[ord::get_db] findMaster $eco_port_clock_buffer] [incr buffer_count]]
+        if {$buffer eq ""} {
+            lappend unsized [$net getName]
+            puts $report [format "%-40s left: port %.3f ns, no free site for a clock buffer" [$net getName] $before]
+            continue
+        }
+        set box [$buffer getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
+        lappend buffered $buffer
+        lassign [$buffer getLocation] x y
+        puts $report [format "%-40s port %.3f ns, clock buffer %s at %.1f %.1f, %.3f ns" [$net getName] $before \
+            $eco_port_clock_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [worst_load_slew $net]]
+        continue
     }
     if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
         lappend unsized [$net getName]

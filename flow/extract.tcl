@@ -15,11 +15,16 @@ set reports $build/5_eco
 file mkdir $reports
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $reports/$name.spef
-read_spef -corner ss $reports/$name.spef
-read_spef -corner ff $reports/$name.spef
+# One SPEF for each timing corner, on the kit's rules for its RC corner: the ECO stage repairs on the wires that
+# sign-off times (in the tenth pass, extracted on the typical rules alone, the ECO saw 10 slew misses at ss where
+# sign-off saw 35).
+source flow/rcx.tcl
+foreach corner {ss ff} {
+    extract_corner $corner $reports/${name}_$corner.spef
+}
+foreach corner {ss ff} {
+    read_spef -corner $corner $reports/${name}_$corner.spef
+}
 
 # REPORTS
 set out [open $reports/slack_$name.rpt w]

@@ -272,8 +272,9 @@ set clock_layers met3-met4
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 50
 set hold_margin_route 0.05
-set eco_slew_target 0.65       ;# ECO sizing aims under the 0.75 ns slew limit; sign-off extracts 9% above this
+set eco_slew_target 0.65       ;# ECO sizing aims under the 0.75 ns slew limit, for the wires that the repair reroutes
 set eco_buffer sky130_fd_sc_hd__buf_8 ;# ECO buffer where no stronger driver fits or suffices
+set eco_port_clock_buffer sky130_fd_sc_hd__clkbuf_16 ;# ECO buffer on a clock port's net
 set eco_buffer_rows 20          ;# rows searched above and below for the ECO buffer's place
 set antenna_margin 30
 
@@ -295,4 +296,3 @@ set droute_antenna_iterations 20
 
 # FILL AND VIEWS
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

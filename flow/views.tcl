@@ -12,7 +12,7 @@ read_liberty $lib
 foreach sram_lib $sram_libs {
     read_liberty $sram_lib
 }
-read_spef $views/limpet.spef
+read_spef $views/limpet_$corner.spef
 
 # FUNCTIONAL CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc from that port, clock ports included, and the

@@ -349,24 +349,26 @@ def check_liberty(views, ports):
 
 # OTHER VIEWS
 def check_others(views, ports):
-    spef = views / "limpet.spef"
-    design, listed, nets = None, set(), 0
-    section = None
-    with open(spef) as lines:
-        for line in lines:
-            if line.startswith("*DESIGN "):
-                design = line.split()[1].strip('"')
-            elif line.startswith("*PORTS"):
-                section = "ports"
-            elif line.startswith("*D_NET"):
-                section = None
-                nets += 1
-            elif section == "ports" and line.strip() and not line.startswith("*"):
-                listed.add(line.split()[0])
-            elif section == "ports" and line.startswith("*") and not line.startswith("*PORTS"):
-                section = None
-    report(design == "limpet" and listed == set(ports) and nets > 0, "SPEF: design limpet, every port, nets",
-           f"design {design}, {len(listed)} ports, {nets} nets")
+    for corner in ("ss", "tt", "ff"):
+        spef = views / f"limpet_{corner}.spef"
+        design, listed, nets = None, set(), 0
+        section = None
+        with open(spef) as lines:
+            for line in lines:
+                if line.startswith("*DESIGN "):
+                    design = line.split()[1].strip('"')
+                elif line.startswith("*PORTS"):
+                    section = "ports"
+                elif line.startswith("*D_NET"):
+                    section = None
+                    nets += 1
+                elif section == "ports" and line.strip() and not line.startswith("*"):
+                    listed.add(line.split()[0])
+                elif section == "ports" and line.startswith("*") and not line.startswith("*PORTS"):
+                    section = None
+        report(design == "limpet" and listed == set(ports) and nets > 0,
+               f"SPEF {corner}: design limpet, every port, nets",
+               f"design {design}, {len(listed)} ports, {nets} nets")
 
     counts = {}
     for name in ("limpet.v", "limpet_power.v"):
