@@ -528,9 +528,10 @@ them is committed.
      - flow/view_netlist.tcl, write_verilog without and with supply pins
      - all
      - none
-   * - ``limpet.spef``
-     - flow/view_parasitics.tcl, OpenRCX with the kit's rules
-     - every corner, nominal RC
+   * - ``limpet_ss.spef``, ``limpet_tt.spef``, ``limpet_ff.spef``
+     - flow/view_parasitics.tcl, OpenRCX with the kit's rules for each RC
+       corner
+     - ss on maximum RC, tt on nominal, ff on minimum
      - none
    * - ``limpet_ss.lib``
      - flow/views.tcl, alone in its session
@@ -549,12 +550,16 @@ them is committed.
      - both modes
      - none
    * - ``clock_func.rpt``, ``clock_shift.rpt``
-     - flow/clock_report.tcl on the final database and the SPEF
+     - flow/clock_report.tcl on the final database and the ss and ff SPEFs
      - ss and ff, each mode
      - insertion and skew, through the macros' clock pins
 
-- The kit's extraction rules hold one nominal RC corner, so one SPEF serves
-  ss, tt and ff.
+- The kit has OpenRCX rules for a minimum, a nominal and a maximum RC corner.
+  Each timing corner has its own SPEF: ss is extracted on the maximum, tt on
+  the nominal and ff on the minimum, with the cut resistances of the kit's
+  technology LEF. The ECO stage extracts ss and ff the same way. Builds
+  before 4cb5129 used one nominal SPEF for every corner, which put clk_core's
+  latest sink at ss 0.09 ns earlier than the maximum RC does (tenth pass).
 - Each timing model is written in an OpenROAD session that has only its own
   corner loaded, because with several corners the fast model takes the slow
   corner's clock-to-output and hides hold misses.

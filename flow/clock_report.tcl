@@ -66,7 +66,8 @@ foreach pin [all_registers -clock_pins] {
     dict for {key time} [arrivals $pin] {
         dict lappend sinks $key $time
         if {$key eq {clk_core ss}} {
-            dict set core_ss [string map {\\ ""} [get_full_name [$pin instance]]] $time
+            # keyed by pin: a macro's two clock pins arrive apart
+            dict set core_ss [list [string map {\\ ""} [get_full_name [$pin instance]]] [get_name $pin]] $time
         }
         if {![string match sky130_sram_* $cell]} {
             dict set flop_clock [string map {\\ ""} [get_full_name [$pin instance]]] [lindex $key 0]
@@ -142,10 +143,11 @@ if {$mode eq "func"} {
         }
     }
     set latest {}
-    dict for {name time} $core_ss {
+    dict for {key time} $core_ss {
+        lassign $key name port
         set branch [expr {[dict exists $owner $name] ? [dict get $owner $name] : "ungated"}]
         if {![dict exists $latest $branch] || $time > [lindex [dict get $latest $branch] 1]} {
-            dict set latest $branch [list $name $time]
+            dict set latest $branch [list $name/$port $time]
         }
     }
     puts [format "func clk_core ss stages: trunk %.3f (budget %.1f), root mux %.3f (budget %.1f)" \
