@@ -119,9 +119,19 @@ proc violating_nets {} {
         }
         set pin [report_pin $name]
         if {$pin eq ""} {
-            set pin [get_ports -quiet [string map {[ \[ ] \]} $name]]
-            if {$pin eq ""} {
+            # A port: its net is repaired from the driver inside the block. Up to 4cb5129 ports were passed
+            # over, and in its ECO trial res_data[31], [23], [21] and [25] kept 0.76 to 0.83 ns at ss.
+            set port [get_ports -quiet [string map {[ \[ ] \]} $name]]
+            if {$port eq ""} {
                 error "ECO: the check report names $name, which the timer does not know"
+            }
+            set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "ECO: no net on port $name"
+            }
+            set net [$bterm getNet]
+            if {[lsearch -exact $nets $net] < 0} {
+                lappend nets $net
             }
             continue
         }
@@ -139,6 +149,13 @@ proc violating_nets {} {
 
 proc worst_load_slew {net} {
     set worst 0.0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set pin [sta::get_port_pin [get_ports [string map {[ \[ ] \]} [$bterm getName]]]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [timer_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -266,6 +283,16 @@ proc insert_buffer {spans net driver master index} {
         set lx [expr {$lx + $x}]
         set ly [expr {$ly + $y}]
         lappend loads $iterm
+    }
+    # an output port counts as a load at its pin
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2}]
+        set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2}]
+        lappend loads $bterm
+    }
+    if {[llength $loads] == 0} {
+        error "ECO: net [$net getName] has no loads"
     }
     set lx [expr {$lx / [llength $loads]}]
     set ly [expr {$ly / [llength $loads]}]
