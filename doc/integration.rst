@@ -56,7 +56,7 @@ the abstract.
        at 2,226.17
    * - east
      - met3
-     - 445.06 to 510.34
+     - 443.02 to 510.34
      - four res_data bits, then clk_host at 481.78, rst_host_n at 483.82,
        res_valid at 485.86, res_ready at 487.90 and res_last at 489.94, then
        ten res_data bits
@@ -72,11 +72,11 @@ the abstract.
    * -
      -
      - 563.27 to 636.87
-     - cfg_rdata (nine bits), cfg_bresp, cfg_araddr[0] and cfg_awaddr
+     - cfg_rdata[31:20], cfg_bresp, cfg_araddr[0] and cfg_awaddr
    * -
      -
      - 1,117.57 to 1,177.37
-     - the other 23 cfg_rdata bits, cfg_rresp and cfg_wdata[31:27]
+     - cfg_rdata[19:0], cfg_rresp and cfg_wdata[31:27]
    * -
      -
      - 1,671.87 to 1,731.67

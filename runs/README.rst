@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst` and `tenth-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst` and `eco-rc-trial.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -386,3 +386,19 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 16 (ECO round 1), 4 (ECO round 2), 4 (sign-off), 4 (kit deck)
      - 694,773
+   * - tenth pass's final database re-timed on the kit's maximum and minimum RC, 4 threads (rc-corners.rst)
+     - clock report only
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 694,773
+   * - trial: ECO of 4cb5129 on the eighth pass's routed database, 4 threads (eco-rc-trial.rst)
+     - sign-off, ECO of two rounds rebuilt
+     - +0.878
+     - 0.00
+     - +0.030
+     - 0
+     - 14 (ECO round 1), 4 (ECO round 2), 4 (sign-off), 4 (kit deck)
+     - not reported
