@@ -1,16 +1,16 @@
 name,figure,value
 limpet,bench_latency_cycles,2232
 limpet,bench_link_cycles,1088
-limpet,cell_area_um2,694773
+limpet,cell_area_um2,694001
 limpet,core_area_um2,3.85233e+06
 limpet,die_area_um2,3.92251e+06
 limpet,excepted_endpoints,134
 limpet,exceptions,15
-limpet,hold_slack_ns,0.029863
+limpet,hold_slack_ns,0.030771
 limpet,max_delays_ns,59.999
 limpet,period_ns,13.333
-limpet,power_mw,184.052
-limpet,setup_slack_ns,0.988994
+limpet,power_mw,183.606
+limpet,setup_slack_ns,0.872641
 limpet,synth_cells,62623
 limpet,timed_endpoints,52460
-limpet,wire_length_um,3.61325e+06
+limpet,wire_length_um,3.6096e+06
