@@ -160,11 +160,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
        (runs/first-pass.rst), 3.521 ns on the third pass's, 3.407 ns at ss
        with OCV on the fourth pass's, 3.451 ns on the fifth pass's and
        3.688 ns on the sixth and seventh passes', 3.503 ns on the eighth
-       pass's and 3.500 ns, over by under 0.5 ps, on the tenth (open: the latest sinks are two averaging macros' outer
-       clock pins behind a balance pad, reached on met1 along the margin
-       outside the macro rows), with the insertion split by stage against
-       the budget (runs/fourth-pass.rst, runs/clock-insertion.rst,
-       runs/sixth-pass.rst, runs/eighth-pass.rst, runs/tenth-pass.rst)
+       pass's, 3.500 ns on the tenth on the typical RC, 3.588 ns on the
+       tenth's final database re-timed on the kit's maximum RC, and
+       3.591 ns on the eleventh, the release build (open: the latest sink
+       is an averaging macro's clock pin behind a balance pad, the
+       calibration flops reach 3.514 ns with no pad, and every stage but
+       the root mux is over its budget), with the insertion split by stage
+       against the budget (runs/fourth-pass.rst, runs/clock-insertion.rst,
+       runs/sixth-pass.rst, runs/eighth-pass.rst, runs/tenth-pass.rst,
+       runs/rc-corners.rst, runs/eleventh-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -177,9 +181,11 @@ has not yet passed is listed as open in the README and in signoff/pending.
        pass's, 0.459 ns on the fourth pass's, 0.500 ns on the fifth pass's
        0.441 ns on the sixth and seventh passes', 0.562 ns on the eighth
        pass's, whose earliest sinks sat on leaves that the balance left
-       unpadded, and 0.475 ns on the tenth's, after the ECO stage padded
-       them (runs/fourth-pass.rst, runs/sixth-pass.rst,
-       runs/eighth-pass.rst, runs/tenth-pass.rst): met
+       unpadded, 0.475 ns on the tenth's on the typical RC, after the ECO
+       stage padded them, and 0.586 ns on the eleventh's on the kit's
+       maximum RC, where clk_core's own skew is 0.586 ns (runs/fourth-pass.rst,
+       runs/sixth-pass.rst, runs/eighth-pass.rst, runs/tenth-pass.rst,
+       runs/eleventh-pass.rst): open
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against

@@ -10,11 +10,12 @@ for scan shift. Both name only ports and leaf pins, so they read the same on
 the flat netlist and on the routed layout. The ports and registers are
 described in Limpet-CSP interface.
 
-Positions, loads and delays below come from the third pass (8276a9d), and
-its hand-off views were made from that build's final database with
-``make views``, except the clock insertion table, which comes from the
-tenth pass (df75496). A later build moves them, and its own views replace
-these figures; the other figures were not refreshed from the tenth pass.
+The pin positions, the clock insertion table, the clock pin loads, the
+models' clock tree paths, the IR drop and the diode count below come from
+the eleventh pass (036b504, the release build) and its hand-off views, made
+with ``make views`` from that build's final database. The other positions
+and delays come from the third pass (8276a9d) and were not refreshed. A
+later build moves them, and its own views replace these figures.
 
 Pins
 ----
@@ -202,43 +203,44 @@ input.
    * - clk_core
      - func
      - 8,100
-     - 3.051 / 3.172 / 3.500 ns
-     - 1.204 / 1.269 / 1.513 ns
+     - 3.005 / 3.189 / 3.591 ns
+     - 1.133 / 1.189 / 1.371 ns
    * - clk_cfg
      - func
      - 825
-     - 3.234 / 3.339 / 3.467 ns
-     - 1.310 / 1.354 / 1.399 ns
+     - 3.329 / 3.437 / 3.565 ns
+     - 1.239 / 1.286 / 1.330 ns
    * - clk_host
      - func
      - 87
-     - 3.816 / 3.940 / 4.022 ns
-     - 1.493 / 1.538 / 1.571 ns
+     - 3.521 / 3.629 / 3.717 ns
+     - 1.293 / 1.335 / 1.363 ns
    * - scan_clk
      - shift
      - 9,012
-     - 3.899 / 4.041 / 4.374 ns
-     - 1.520 / 1.585 / 1.829 ns
+     - 3.878 / 4.061 / 4.464 ns
+     - 1.428 / 1.485 / 1.666 ns
 
-These figures come from the tenth pass (runs/tenth-pass.rst, df75496); the
-rest of this section, and the pin loads below, from the third pass. The
+These figures come from the eleventh pass (runs/eleventh-pass.rst,
+036b504), on the maximum RC at ss and the minimum at ff. The
 neighbours' trees must match the mean column of their own clock. Port
 budgets count from the mean clock arrival at the block's registers, so a
 neighbour whose registers see the clock at the same time sees the budgets
 below unchanged, and any difference comes off one side of every path
-across the boundary. In the tenth pass clk_host's tree comes 0.77 ns after
-clk_core's on average at ss, since the balance pads every branch towards
-the latest clk_core sink. clk_core's maximum at ss rounds to 3.500 ns and
-lies less than 0.5 ps over the 3.5 ns limit. Skew is 0.450 ns in clk_core
-at ss (limit 0.6 ns), 0.233 and 0.205 ns in clk_cfg and clk_host, and
-0.475 ns in scan_clk in shift (limit 0.5 ns), and the five gate outputs lie
-within 0.174 ns of one another at ss.
+across the boundary. In the eleventh pass clk_host's tree comes 0.44 ns
+after clk_core's on average at ss, since the balance pads every branch
+towards the latest clk_core sink. clk_core's maximum at ss is 3.591 ns,
+0.091 ns over the 3.5 ns limit. Skew is 0.586 ns in clk_core at ss (limit
+0.6 ns), 0.237 and 0.196 ns in clk_cfg and clk_host, and 0.586 ns in
+scan_clk in shift, over its 0.5 ns limit, and the five gate outputs lie
+within 0.177 ns of one another at ss.
 
-The clock pins are heavy. clk_core's pin drives 0.184 pF at ss, most of it
-the trunk wire to the first trunk inverter, and clk_cfg's and clk_host's pins
-drive 0.145 and 0.146 pF. The chip's clock drivers must be sized for these
-loads, because the block was closed with the edge of a clkbuf_8 at each pin
-(0.485 ns of slew at ss on clk_core).
+The clock pins' nets at ss on the views' SPEF: clk_core drives 0.044 pF,
+its first trunk inverter 20 um from the pin (0.139 ns of slew there behind
+the SDC's clkbuf_8); clk_cfg 0.101 pF to its first trunk buffer; clk_host
+0.097 pF to a clock buffer that the ECO stage put 487 um from the pin; and
+scan_clk 0.184 pF. The chip's clock drivers must be sized for these loads,
+because the block was closed with the edge of a clkbuf_8 at each pin.
 
 Resets
 ------
@@ -425,7 +427,7 @@ The scan ports are scan_clk on the west edge and scan_mode, scan_en,
 scan_in[7:0] and scan_out[7:0] on the south edge. The chains were stitched
 after placement and ordered by placement. Chain k
 runs from scan_in[k] to scan_out[k], and the scan-shift testbench passed all
-eight on the third pass's final netlist. scan_en is left free in shift, so
+eight on the eleventh pass's final netlist. scan_en is left free in shift, so
 the shift SDC also times, on scan_clk, the functional paths that a capture
 cycle uses.
 
@@ -473,9 +475,9 @@ from the chip's supply to any cell. In a hierarchy the drop in the chip's
 grid and the drop inside the block add, so the limit is shared out between
 the two levels. We take 1.0% (18 mV) for the block, from its strap ends to
 its cells, which leaves 2.0% (36 mV) to the chip from its supply to the ends
-of the block's straps. The third pass measured 0.536% (9.65 mV) static drop
+of the block's straps. The eleventh pass measured 0.562% (10.1 mV) static drop
 in the block with its strap ends held at the supply, so the block's share
-keeps 0.46% of room for the macro power, which is an estimate.
+keeps 0.44% of room for the macro power, which is an estimate.
 
 Abstract and keep-outs
 ----------------------
@@ -496,7 +498,7 @@ area as the abstract's supply pins. The block asks for no halo. Its rows stop
 edges.
 
 The abstract carries no antenna figures. Its inputs drive gates inside the
-block, and only 22 of the 239 signal pins have a diode on their net inside
+block, and only 2 of the 238 signal pins (clk_cfg and clk_host) have a diode on their net inside
 the block, so a chip net that ends on a block input can break the antenna
 rule in the GDS while the chip's antenna check passes. The chip's antenna
 repair must treat every block input as a gate.
@@ -575,7 +577,7 @@ them is committed.
   write_timing_model would count the SDC's driving cells into every arc and
   the chip adds its own drivers' delay into the pins' capacitance. At
   clk_core this also leaves out part of the first trunk stage, which is
-  slower behind a real edge. Against models written with the SDC's clkbuf_8,
+  slower behind a real edge. In the third pass, against models written with the SDC's clkbuf_8,
   the models' clk_core tree reads 0.557 ns shorter at ss and 0.222 ns at ff.
   About 0.37 and 0.18 ns of that is the driver's own delay, and the rest,
   about 0.19 and 0.05 ns, is the slower first stage. Read from the models,
@@ -591,17 +593,17 @@ them is committed.
      - tt min / max
      - ff min / max
    * - clk_core
-     - 2.32 / 2.80 ns
-     - 1.35 / 1.73 ns
-     - 0.94 / 1.29 ns
+     - 2.70 / 3.26 ns
+     - 1.53 / 1.88 ns
+     - 1.02 / 1.24 ns
    * - clk_cfg
-     - 2.63 / 2.93 ns
-     - 1.62 / 1.79 ns
-     - 1.14 / 1.30 ns
+     - 2.89 / 3.12 ns
+     - 1.63 / 1.76 ns
+     - 1.08 / 1.17 ns
    * - clk_host
-     - 2.58 / 2.63 ns
-     - 1.47 / 1.51 ns
-     - 1.02 / 1.04 ns
+     - 3.07 / 3.26 ns
+     - 1.71 / 1.81 ns
+     - 1.13 / 1.20 ns
 
 SRAM views
 ----------
