@@ -84,3 +84,13 @@ reason = "lockup latches that the scan stitching puts where the one crossing cha
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"
+
+# The schedule bench wraps the block's bench and checks, from the specification's schedule, that each regional clock
+# stops in its idle windows and that each macro select is active only on the scheduled accesses. It reads the clock
+# gates and the macros through probes bound to their modules. Its check of the calibration's link tag reads the
+# block's own nets and is built only by tests/schedule.
+[[extra_bench]]
+top = "limpet_schedule_tb"
+files = ["tests/schedule/limpet_schedule_tb.sv", "tb/limpet_tb.sv"]
+plusargs = ["+test=workload", "+test=partial"]
+timescale = "1ns/1ps"

@@ -1,5 +1,97 @@
 `timescale 1ns / 1ps
 
+// PROBES
+// The gates' enables and gated clocks and the macros' selects are read at the kit cells and the macros themselves,
+// through probes bound to their modules, so that the bench builds both on the RTL and on a flattened copy of it, where
+// the block's own nets have no names. Each probe finds its region or macro in its own instance path.
+package limpet_schedule_probe;
+    logic [4:0] enables = '0;
+    int gated_edges [4] = '{0, 0, 0, 0};
+    logic [7:0] avg_write = '0;
+    logic [7:0] avg_read = '0;
+    logic [1:0] ct_write = '0;
+    logic [1:0] ct_read = '0;
+
+    // the number after the first "name[" in a path, or -1
+    function automatic int index_after(input string path, input string name);
+        for (int at = 0; at + name.len() < path.len(); at++)
+            if (path.substr(at, at + name.len()) == {name, "["}) begin
+                int value = 0;
+                int digit = at + name.len() + 1;
+                while (digit < path.len() && path[digit] >= "0" && path[digit] <= "9") begin
+                    value = value * 10 + int'(path[digit] - "0");
+                    digit++;
+                end
+                return value;
+            end
+        return -1;
+    endfunction
+
+    // the region of a clock gate: 0 averaging, 1 correlation, 2 calibration, 3 Doppler, 4 output, or -1
+    function automatic int region_of(input string path);
+        string names [5] = '{"u_gate_avg", "u_gate_corr", "u_gate_cal", "u_gate_dop", "u_gate_out"};
+        for (int region = 0; region < 5; region++)
+            for (int at = 0; at + names[region].len() <= path.len(); at++)
+                if (path.substr(at, at + names[region].len() - 1) == names[region])
+                    return region;
+        return -1;
+    endfunction
+endpackage
+
+module limpet_gate_probe (input wire GATE, input wire GCLK);
+    int region = -1;
+
+    initial begin
+        region = limpet_schedule_probe::region_of($sformatf("%m"));
+        if (region < 0)
+            $error("clock gate probe at %m belongs to no region");
+    end
+
+    always @(GATE or region)
+        if (region >= 0)
+            limpet_schedule_probe::enables[region] = GATE;
+
+    always @(posedge GCLK)
+        if (region >= 0 && region < 4)
+            limpet_schedule_probe::gated_edges[region]++;
+endmodule
+
+module limpet_avg_probe (input wire csb0, input wire csb1);
+    int index = -1;
+
+    initial begin
+        index = limpet_schedule_probe::index_after($sformatf("%m"), "avg_mem");
+        if (index < 0 || index > 7)
+            $error("averaging macro probe at %m has no index");
+    end
+
+    always @(csb0 or csb1 or index)
+        if (index >= 0 && index < 8) begin
+            limpet_schedule_probe::avg_write[index] = !csb0;
+            limpet_schedule_probe::avg_read[index] = !csb1;
+        end
+endmodule
+
+module limpet_ct_probe (input wire csb0, input wire csb1);
+    int index = -1;
+
+    initial begin
+        index = limpet_schedule_probe::index_after($sformatf("%m"), "ct_mem");
+        if (index < 0 || index > 1)
+            $error("corner-turn macro probe at %m has no index");
+    end
+
+    always @(csb0 or csb1 or index)
+        if (index >= 0 && index < 2) begin
+            limpet_schedule_probe::ct_write[index] = !csb0;
+            limpet_schedule_probe::ct_read[index] = !csb1;
+        end
+endmodule
+
+bind sky130_fd_sc_hd__sdlclkp_4 limpet_gate_probe gate_probe (.GATE(GATE), .GCLK(GCLK));
+bind sky130_sram_1kbyte_1rw1r_32x256_8 limpet_avg_probe select_probe (.csb0(csb0), .csb1(csb1));
+bind sky130_sram_2kbyte_1rw1r_32x512_8 limpet_ct_probe select_probe (.csb0(csb0), .csb1(csb1));
+
 module limpet_schedule_tb;
 
     localparam int DWELL = 1088;
@@ -10,31 +102,16 @@ module limpet_schedule_tb;
 
     // GATED CLOCKS, ENABLES AND MACRO SELECTS
     logic [4:0] enables;
-    logic [3:0] gated_clock;
     logic [7:0] avg_write;
     logic [7:0] avg_read;
     logic [1:0] ct_write;
     logic [1:0] ct_read;
 
-    assign enables = {bench.dut.en_out, bench.dut.en_dop, bench.dut.en_cal, bench.dut.en_corr, bench.dut.en_avg};
-    assign gated_clock = {bench.dut.clk_dop, bench.dut.clk_cal, bench.dut.clk_corr, bench.dut.clk_avg};
-
-    int gated_edges [4] = '{0, 0, 0, 0};
-
-    for (genvar region = 0; region < 4; region++) begin : count
-        always @(posedge gated_clock[region])
-            gated_edges[region]++;
-    end
-
-    for (genvar index = 0; index < 8; index++) begin : avg_pins
-        assign avg_write[index] = !bench.dut.avg_mem[index].u_avg_mem.u_macro.csb0;
-        assign avg_read[index] = !bench.dut.avg_mem[index].u_avg_mem.u_macro.csb1;
-    end
-
-    for (genvar index = 0; index < 2; index++) begin : ct_pins
-        assign ct_write[index] = !bench.dut.ct_mem[index].u_ct_mem.u_macro.csb0;
-        assign ct_read[index] = !bench.dut.ct_mem[index].u_ct_mem.u_macro.csb1;
-    end
+    assign enables = limpet_schedule_probe::enables;
+    assign avg_write = limpet_schedule_probe::avg_write;
+    assign avg_read = limpet_schedule_probe::avg_read;
+    assign ct_write = limpet_schedule_probe::ct_write;
+    assign ct_read = limpet_schedule_probe::ct_read;
 
     // RESULTS
     string check_name [CHECKS] = '{"averaging clock stopped in its idle windows",
@@ -127,8 +204,8 @@ module limpet_schedule_tb;
         string where;
 
         for (int region = 0; region < 4; region++) begin
-            reached[region] = gated_edges[region] != gated_seen[region];
-            gated_seen[region] = gated_edges[region];
+            reached[region] = limpet_schedule_probe::gated_edges[region] != gated_seen[region];
+            gated_seen[region] = limpet_schedule_probe::gated_edges[region];
         end
 
         position = bench.core_edge - 1;
@@ -187,7 +264,9 @@ module limpet_schedule_tb;
                                                                 avg_read[index], expected));
             end
 
-            // link tag in the calibration, every cycle from the edge after the handoff to the last output
+            // link tag in the calibration, every cycle from the edge after the handoff to the last output. It reads the
+            // block's own nets, so it is built only on the RTL (SCHEDULE_INSIDE).
+`ifdef SCHEDULE_INSIDE
             if (tag_loading) begin
                 tag_expected = tag_offered;
                 tag_open = 1'b1;
@@ -199,14 +278,18 @@ module limpet_schedule_tb;
                 tag_open = 1'b0;
             tag_loading = bench.dut.corr_valid && bench.dut.corr_ready;
             tag_offered = bench.dut.corr_out_tag;
+`endif
         end
         ct_write_before = ct_write;
         ct_read_before = ct_read;
     end
 
     // VERDICT
+    // The last line is the verdict in the bench's own words, so that the schedule runs also count as a second bench
+    // of the block: BENCH PASS only when the bench and every schedule check passed.
     final begin
         int frames;
+        int failed_checks;
         bit ok;
         string detail;
 
@@ -222,8 +305,17 @@ module limpet_schedule_tb;
             judge(3, enables == 5'b0, $sformatf("enables %b at the end", enables));
         end
 
+        failed_checks = 0;
         for (int check = 0; check < CHECKS; check++) begin
+`ifndef SCHEDULE_INSIDE
+            if (check == 7) begin
+                $display("SCHEDULE NOT RUN %s: it reads the block's own nets, which a flattened copy does not name",
+                         check_name[check]);
+                continue;
+            end
+`endif
             ok = bench.passed && checked[check] > 0 && errors[check] == 0;
+            failed_checks += int'(!ok);
             detail = $sformatf("%0d of %0d samples wrong", errors[check], checked[check]);
             if (errors[check] > 0)
                 detail = {detail, ", first at ", first_error[check]};
@@ -233,6 +325,12 @@ module limpet_schedule_tb;
         end
         $display("SCHEDULE %s records equal the model's", bench.passed ? "PASS" : "FAIL");
         $display("corner-turn accesses: reads %0d and %0d, writes %0d and %0d", ct_reads[0], ct_reads[1], ct_writes[0], ct_writes[1]);
+        if (bench.passed && failed_checks == 0)
+            $display("BENCH PASS");
+        else if (bench.passed)
+            $display("BENCH FAIL schedule: %0d schedule checks failed", failed_checks);
+        else
+            $display("BENCH FAIL schedule: the bench's own run failed");
     end
 
 endmodule

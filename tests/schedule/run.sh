@@ -64,7 +64,7 @@ done
 
 # BUILD
 if ! verilator --binary --timing -Wno-fatal -j "${THREADS:-2}" --top-module limpet_schedule_tb -Mdir "$work/obj" \
-        -o limpet_schedule_tb -DFUNCTIONAL -DUNIT_DELAY=#1 \
+        -o limpet_schedule_tb -DFUNCTIONAL -DUNIT_DELAY=#1 -DSCHEDULE_INSIDE \
         tests/schedule/limpet_schedule_tb.sv tb/limpet_tb.sv "${sources[@]}" sim/sky130_sram_*.v \
         -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
