@@ -339,8 +339,17 @@ The schedule simulation (``tests/schedule/run.sh``) wraps the testbench in
 gated clocks, the chip selects of the ten macros and the link tag in the
 calibration, and holds them in every cycle to the schedule and the idle
 windows of Limpet-CSP design specification (Schedule in the dwell, Clock
-gating). The testbench itself must stay at the ports for sign-off, so the
-mutants check does not run these checks. They are:
+gating). The testbench itself must stay at the ports for sign-off. The
+schedule bench reads the gates' enables and gated clocks and the macros'
+selects through probes bound to the kit's clock gate cell and to the two
+SRAM modules, each of which finds its region or macro in its own instance
+path, so it also builds on the flattened copy of the RTL that sign-off
+mutates. Sign-off runs it as a second bench of the block ([[extra_bench]],
+runs workload and partial), and its runs count for coverage and the
+mutants, but not at a release. The link tag check reads the block's own
+nets and is built only by tests/schedule (SCHEDULE_INSIDE); under sign-off
+the bench prints it as not run. The run ends with BENCH PASS only when the
+testbench and every schedule check passed. The checks are:
 
 - the averaging clock has no edge in cycles 3 to 31 and 547 to 575, and none
   in a dwell without a link apart from cycles 0 to 2, which finish the write
@@ -412,18 +421,24 @@ design,bench`` (17 of 17 items), with ``link_cycles`` 1,088 and
 ``latency_cycles`` 2,232, in about 27 s including the build. The gating
 simulation passes its 14 checks, and ``tests/reset_x/run.sh`` passes 2,640
 checks of the control outputs after reset. Coverage reaches the bar (lines and
-branches over 90%). Mutants: 25 of the 30 drawn over all modules are caught
-against a bar of 26, and the control-logic draw passes with 18 of 20
+branches over 90%). Mutants: the testbench alone catches 25 of the 30 drawn
+over all modules, against a bar of 26, and 18 of the 20 in control logic
 (``signoff run signoff/limpet.toml --only mutants`` on 1ef5259, 747 s at two
-threads). None of the five survivors changes a port, so the testbench cannot
-catch them. Four fail the schedule simulation, which looks inside the block
-and is not part of the mutants check. These are the correlation enable stuck
-on (drawn twice, once at the gate), the read select of ct_mem[1] stuck on and
-the inverted sweep bit of the calibration's link tag. The fifth is a lost
-reset of the valid flop at the end of the Doppler read pipeline. After a core
-reset it loads one word into the transform buffer at the first Doppler edge,
-and the next frame's sixteen loads replace it before a term reads it, so no
-check here sees it. The survivors are listed in signoff/pending.
+threads). None of its five survivors changes a port, so the testbench cannot
+catch them. With the schedule bench as a second bench, the two catch 28 of
+30 and 19 of 20 (``signoff run signoff/limpet.toml --only
+lock,design,bench,coverage,mutants`` on c8c1f7f, 181 s for the mutants,
+runs/mutants-second-bench.rst): the schedule bench catches the correlation
+enable stuck on (drawn twice, once at the gate), the read select of ct_mem[1]
+stuck on, and in the control draw the correlator's read_final stuck at 0.
+Three survive. The inverted sweep bit of the calibration's link tag fails
+only the link tag check, which sign-off does not build. A lost reset of the
+valid flop at the end of the Doppler read pipeline loads one word into the
+transform buffer at the first Doppler edge after a core reset, and the next
+frame's sixteen loads replace it before a term reads it, so no check here
+sees it. The calibration's window_done stuck at 1 (control draw) was not
+analysed further. At a release sign-off counts the testbench alone, so the
+release bar of 26 is still missed at 25.
 
 Three faults were found by these runs and fixed in the RTL:
 
