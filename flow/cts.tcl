@@ -536,9 +536,12 @@ detailed_placement -max_displacement $reach
 # leaves up, so that a root sees the copies below it. Copies of a root stay below its gate and load it, so a root
 # is split only beyond root_fanout, or while its loads lie more than root_reach from it in sum. Without the
 # second rule the ungated SRAM root drives the halves of its two nodes at the four corners of the die (0.82 pF
-# and 0.79 ns of slew at ss).
+# and 0.79 ns of slew at ss). With it, each of the two copies still drove two nodes at two corners of the die over
+# the macro rows, 0.43 and 0.36 pF after extraction, 0.82 ns of slew at ss on the kit's maximum RC (eleventh pass,
+# runs/eleventh-pass.rst). The ungated SRAM root is therefore split down to memory_root_fanout loads a copy. Its
+# copies stay in the hub, where they load only the hub buffer of the ungated SRAM branch.
 proc split_node {node report} {
-    global node_fanout root_fanout root_reach dbu
+    global node_fanout root_fanout root_reach memory_root_fanout dbu
     set block [ord::get_db_block]
     set driver ""
     set loads {}
@@ -549,8 +552,9 @@ proc split_node {node report} {
             lappend loads $iterm
         }
     }
-    set at_root [expr {[[$driver findITerm A] getNet] in $::branch_nets}]
-    set limit [expr {$at_root ? $root_fanout : $node_fanout}]
+    set root_net [[$driver findITerm A] getNet]
+    set at_root [expr {$root_net in $::branch_nets}]
+    set limit [expr {!$at_root ? $node_fanout : [$root_net getName] eq "clk_core_memory_1_out" ? $memory_root_fanout : $root_fanout}]
     if {[llength $loads] < 2 || [llength $loads] != [llength [$node getITerms]] - 1} return
     lassign [inst_location $driver] root_x root_y
     set length 0.0

@@ -248,6 +248,7 @@ set shift_hold_margin 0.05    ;# as at global route; 0.2 put 1,064 buffers on sc
 set node_fanout 5             ;# loads on one H-tree node
 set root_fanout 4             ;# loads on a root below its gate
 set root_reach 2500.0         ;# summed distance from a root to its loads, um
+set memory_root_fanout 1      ;# loads on each copy of the ungated SRAM root, which runs to the die's corners
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
 set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16
