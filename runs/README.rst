@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst` and `eleventh-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst` and `memory-root-trial.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -410,3 +410,19 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 61 (first route), 168 (antenna round), 16 (ECO round 1), 4 (ECO round 2), 4 (sign-off), 4 (kit deck)
      - 694,001
+   * - trial: ungated SRAM root split to one load a copy, on the eleventh pass's scan database, 4 threads (memory-root-trial.rst)
+     - global route
+     - +0.69
+     - 0.00
+     - +0.06
+     - 0
+     - not run
+     - not reported
+   * - trial: as above, and each gated root split beyond two loads, 3 threads (memory-root-trial.rst)
+     - clock tree, not taken
+     - +0.70 (tree stage, placement estimate)
+     - 0.00
+     - +0.09
+     - not run
+     - not run
+     - not reported

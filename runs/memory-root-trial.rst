@@ -1,0 +1,101 @@
+The ungated SRAM root at the tree stage
+=======================================
+
+In the eleventh pass (runs/eleventh-pass.rst) sign-off found 3 pins over the
+0.75 ns slew limit at ss in each mode, all on the ungated SRAM clock tree:
+clkbuf_1_0_0_clk_core_memory_1_out_2/A at 0.824 ns and
+clkbuf_1_1_0_clk_core_memory_1_out_3/A at 0.778 ns among them. The tree
+stage split the ungated SRAM root once, so each of its two clkbuf_16 copies
+in the hub drove two level-1 nodes at two corners of the die, across the
+macro rows: 1,704 and 1,801 um of summed distance, 0.43 and 0.36 pF after
+extraction on the kit's maximum RC. The ECO stage sizes no clock net.
+
+What was run
+------------
+
+On the eleventh pass's scan database (036b504), outside the flow, each
+trial its own build folder, 4 and 3 threads, beside the tag rebuild:
+
+- A (593d7b1): the ungated SRAM root split down to one load a copy
+  (memory_root_fanout 1), then the shift-mode hold stage and global route
+- B: A, and every gated root split beyond two loads (root_fanout 2 for 4),
+  to the tree stage only
+
+Each was read with flow/clock_report.tcl in func on placement estimates,
+and the level-1 input slews of the ungated SRAM tree with report_slews on
+placement estimates at ss.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleventh pass
+     - A
+     - B
+   * - roots of the ungated SRAM tree
+     - 2, each 2 loads
+     - 4, each 1 load
+     - 4, each 1 load
+   * - level-1 input slew at ss, placement estimate
+     - 0.56 / 0.57 ns
+     - 0.32 to 0.34 ns
+     - not read
+   * - root net capacitance, placement estimate
+     - 0.35 to 0.37 pF
+     - 0.19 to 0.21 pF
+     - not read
+   * - latest sink of each branch after the root mux, ss, tree stage: cal / corr / dop
+     - 2.208 / 2.106 / 2.175 ns
+     - 2.199 / 2.088 / 2.176 ns
+     - 2.413 / 2.469 / 2.094 ns
+   * - ungated SRAM branch, latest sink before the balance
+     - 1.915 ns
+     - 1.637 ns
+     - 1.652 ns
+   * - leaf balance buffers
+     - 497
+     - 450
+     - 719
+   * - clk_core insertion at ss, placement estimate (clock report)
+     - 3.193 ns (u_dop.u_dft.shifted_imag[8])
+     - 3.193 ns (same sink)
+     - not read
+   * - clk_core skew at ss, placement estimate
+     - 0.349 ns
+     - 0.414 ns
+     - not read
+   * - global route: overflow, setup, hold
+     - 0, +0.82, +0.06 ns
+     - 0, +0.69, +0.06 ns
+     - not run
+
+Lines from the trees' balance report of A:
+
+.. code-block:: text
+
+   clk_core_memory_1_out      16 sinks, min 1.543 mean 1.593 max 1.637, wanted +0.561, 2 buffers for +0.435
+   clk_cal                  2369 sinks, min 1.726 mean 1.924 max 2.199, wanted +0.000, 0 buffers for +0.000
+   464 leaf buffers, 450 buffers added in front of them at 0.287 ns a step
+
+Reading
+-------
+
+- A takes the level-1 input slew of the ungated SRAM tree down by about 40%
+  on placement estimates. If extraction on the maximum RC scales it as in
+  the eleventh pass (0.56 to 0.82 ns), the worst pin would come to about
+  0.49 ns. That is an estimate; A is taken (593d7b1) and a whole build of it
+  was started.
+- A moves no latest sink: the ungated SRAM sinks are now early and the
+  balance pads them, with 47 fewer leaf pads.
+- The skew on placement estimates rose from 0.349 to 0.414 ns because an
+  averaging leaf (u_avg.sample[29] and its neighbours, 2.779 ns) ends
+  earlier after the leaf balance, not because of the SRAM tree. In the
+  eleventh pass the skew grew from 0.349 ns here to 0.586 ns after
+  extraction, so whether A keeps clk_core skew within 0.6 ns and what it
+  does to scan_clk skew is left to the whole build.
+- B puts twice the roots on each gate. The gates' loads grow, and the
+  correlation and calibration trees end 0.2 to 0.38 ns later: more copies
+  below a gate cost more than the lighter roots gain. It is not taken.
