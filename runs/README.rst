@@ -434,3 +434,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - not reported
      - 8 (4 before)
      - not reported
+   * - trial: as above, and roots split beyond 1,800 um of summed distance to their loads, 1 thread (memory-root-trial.rst)
+     - clock tree, not taken
+     - +0.86 (tree stage, placement estimate)
+     - 0.00
+     - +0.09
+     - not run
+     - not run
+     - not reported
