@@ -140,7 +140,7 @@ report gives this sink 3.514 ns with it):
 
 The root copy drives 0.43 pF (four nodes, 2,110 um in sum) with a 0.65 ns
 edge, and the node below it, a clkinv_16 into 0.29 pF, takes 0.70 ns on
-that edge. A root of the same tree with 0.22 pF gave a 0.35 ns edge and
-its node 0.24 ns. Lighter roots would gain there, but B and C show that
+that edge. A root of the same tree with 0.22 pF gave a 0.35 ns edge (0.59 ns) and
+its node, a clkinv_16 into 0.05 pF, 0.24 ns. Lighter roots would gain there, but B and C show that
 each copy also loads the gate and the trees' own balance, so the gain did
 not reach the latest sink at the tree stage.
