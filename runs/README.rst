@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst` and `pin-access-trial.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst` and `tag-rebuild.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -442,3 +442,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - not run
      - not run
      - not reported
+   * - rebuild of tag v1.0 (2ed3217) from a clean clone, make signoff, 8 threads (tag-rebuild.rst)
+     - sign-off, every stage
+     - +0.873
+     - 0.00
+     - +0.031
+     - 0
+     - equal to the eleventh pass: 4 (sign-off), 4 (kit deck)
+     - 694,001
