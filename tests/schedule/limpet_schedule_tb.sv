@@ -11,6 +11,9 @@ package limpet_schedule_probe;
     logic [7:0] avg_read = '0;
     logic [1:0] ct_write = '0;
     logic [1:0] ct_read = '0;
+    int gate_probes [5] = '{0, 0, 0, 0, 0};
+    int avg_probes [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int ct_probes [2] = '{0, 0};
 
     // the number after the first "name[" in a path, or -1
     function automatic int index_after(input string path, input string name);
@@ -45,6 +48,8 @@ module limpet_gate_probe (input wire GATE, input wire GCLK);
         region = limpet_schedule_probe::region_of($sformatf("%m"));
         if (region < 0)
             $error("clock gate probe at %m belongs to no region");
+        else
+            limpet_schedule_probe::gate_probes[region]++;
     end
 
     always @(GATE or region)
@@ -63,6 +68,8 @@ module limpet_avg_probe (input wire csb0, input wire csb1);
         index = limpet_schedule_probe::index_after($sformatf("%m"), "avg_mem");
         if (index < 0 || index > 7)
             $error("averaging macro probe at %m has no index");
+        else
+            limpet_schedule_probe::avg_probes[index]++;
     end
 
     always @(csb0 or csb1 or index)
@@ -79,6 +86,8 @@ module limpet_ct_probe (input wire csb0, input wire csb1);
         index = limpet_schedule_probe::index_after($sformatf("%m"), "ct_mem");
         if (index < 0 || index > 1)
             $error("corner-turn macro probe at %m has no index");
+        else
+            limpet_schedule_probe::ct_probes[index]++;
     end
 
     always @(csb0 or csb1 or index)
@@ -88,6 +97,9 @@ module limpet_ct_probe (input wire csb0, input wire csb1);
         end
 endmodule
 
+// The gates are bound at every drive strength, because a netlist may carry a resized gate.
+bind sky130_fd_sc_hd__sdlclkp_1 limpet_gate_probe gate_probe (.GATE(GATE), .GCLK(GCLK));
+bind sky130_fd_sc_hd__sdlclkp_2 limpet_gate_probe gate_probe (.GATE(GATE), .GCLK(GCLK));
 bind sky130_fd_sc_hd__sdlclkp_4 limpet_gate_probe gate_probe (.GATE(GATE), .GCLK(GCLK));
 bind sky130_sram_1kbyte_1rw1r_32x256_8 limpet_avg_probe select_probe (.csb0(csb0), .csb1(csb1));
 bind sky130_sram_2kbyte_1rw1r_32x512_8 limpet_ct_probe select_probe (.csb0(csb0), .csb1(csb1));
@@ -96,7 +108,9 @@ module limpet_schedule_tb;
 
     localparam int DWELL = 1088;
     localparam int MAX_DWELLS = 256;
-    localparam int CHECKS = 8;
+    localparam int CHECKS = 10;
+    localparam int PROBES = 8;
+    localparam int TAG = 9;
 
     limpet_tb bench ();
 
@@ -113,6 +127,29 @@ module limpet_schedule_tb;
     assign ct_write = limpet_schedule_probe::ct_write;
     assign ct_read = limpet_schedule_probe::ct_read;
 
+    // RUNS THAT FOLLOW THE SCHEDULE
+    // A run whose stimulus leaves the continuous dwell schedule has no schedule to hold the block to, and its
+    // checks are printed as not applicable with the reason. The probe check applies in every run.
+    string test_name = "workload";
+    string departure = "";
+    string count_departure = "";
+    bit applies = 1'b0;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        case (test_name)
+            "reset_core":
+                departure = "rst_core_n cuts two sweeps in mid-dwell and restarts the dwell count, so no dwell schedule holds across it";
+            "reset_cfg":
+                departure = "rst_cfg_n flushes the sweep in mid-dwell, so the macros and regions stop off the schedule";
+            "stall":
+                count_departure = "the run stops after 6 of the 16 links of its sweep, and the counts hold for whole sweeps only";
+            default:
+                ;
+        endcase
+        applies = departure == "";
+    end
+
     // RESULTS
     string check_name [CHECKS] = '{"averaging clock stopped in its idle windows",
                                    "correlation clock stopped in its idle windows",
@@ -120,7 +157,9 @@ module limpet_schedule_tb;
                                    "every region stopped once the block is idle",
                                    "averaging macro writes on the schedule",
                                    "averaging macro reads on the schedule",
+                                   "corner-turn macros never both read on one Doppler edge",
                                    "corner-turn accesses only for fill, transform and cell records",
+                                   "one probe on each clock gate and macro, and every gated clock ran",
                                    "calibration holds its link's tag"};
     int errors [CHECKS];
     int checked [CHECKS];
@@ -133,14 +172,18 @@ module limpet_schedule_tb;
             first_error[check] = "";
         end
 
-    task automatic judge(input int check, input bit ok, input string detail);
+    // The detail of a wrong sample is formatted only when it is the first, because the checks run in every cycle.
+    function automatic bit judge(input int check, input bit ok);
         checked[check]++;
-        if (!ok) begin
-            if (errors[check] == 0)
-                first_error[check] = detail;
+        if (!ok)
             errors[check]++;
-        end
-    endtask
+        return ok;
+    endfunction
+
+    function automatic void note(input int check, input string detail);
+        if (first_error[check] == "")
+            first_error[check] = detail;
+    endfunction
 
     // LINKS BY DWELL
     // A link averaged in dwell k is correlated in dwell k + 1, and its calibration tail ends in dwell k + 2.
@@ -198,10 +241,10 @@ module limpet_schedule_tb;
         int cycle;
         bit reached [4];
         bit allowed [3];
+        bit ok [3];
         int set_now;
         int set_before;
         bit expected;
-        string where;
 
         for (int region = 0; region < 4; region++) begin
             reached[region] = limpet_schedule_probe::gated_edges[region] != gated_seen[region];
@@ -209,10 +252,9 @@ module limpet_schedule_tb;
         end
 
         position = bench.core_edge - 1;
-        if (bench.rst_core_n && position >= 0 && position < MAX_DWELLS * DWELL && !bench.failed) begin
+        if (applies && bench.rst_core_n && position >= 0 && position < MAX_DWELLS * DWELL && !bench.failed) begin
             dwell = position / DWELL;
             cycle = position % DWELL;
-            where = $sformatf("dwell %0d cycle %0d", dwell, cycle);
             if (bench.sweep_active && dwell >= bench.sweep_first_dwell && dwell < bench.sweep_first_dwell + bench.sweep_dwells
                     && !averaged[dwell]) begin
                 averaged[dwell] = 1'b1;
@@ -222,19 +264,23 @@ module limpet_schedule_tb;
 
             // regional clocks and corner-turn accesses on the edge that ended the cycle before
             if (position >= 1) begin
-                // Two loops, because Verilator 5.046 faults on the function and the task called in one.
+                // Separate loops, because Verilator 5.046 faulted on a function and a task called in one.
                 for (int region = 0; region < 3; region++)
                     allowed[region] = edge_allowed(region, position - 1);
                 for (int region = 0; region < 3; region++)
-                    judge(region, !reached[region] || allowed[region],
-                          $sformatf("dwell %0d cycle %0d: edge reached the region", (position - 1) / DWELL, (position - 1) % DWELL));
+                    ok[region] = judge(region, !reached[region] || allowed[region]);
+                for (int region = 0; region < 3; region++)
+                    if (!ok[region])
+                        note(region, $sformatf("dwell %0d cycle %0d: edge reached the region", (position - 1) / DWELL,
+                                               (position - 1) % DWELL));
                 if (reached[3]) begin
                     for (int index = 0; index < 2; index++) begin
                         ct_reads[index] += int'(ct_read_before[index]);
                         ct_writes[index] += int'(ct_write_before[index]);
                     end
-                    judge(6, ct_read_before != 2'b11, $sformatf("dwell %0d cycle %0d: both corner-turn macros read",
-                                                                (position - 1) / DWELL, (position - 1) % DWELL));
+                    if (!judge(6, ct_read_before != 2'b11))
+                        note(6, $sformatf("dwell %0d cycle %0d: both corner-turn macros read", (position - 1) / DWELL,
+                                          (position - 1) % DWELL));
                 end
             end
 
@@ -244,10 +290,12 @@ module limpet_schedule_tb;
                     link_set[dwell] = 0;
                 else if (avg_write == 8'hF0)
                     link_set[dwell] = 1;
-                judge(4, link_set[dwell] >= 0, $sformatf("%s: write selects %b, one whole set expected", where, avg_write));
+                if (!judge(4, link_set[dwell] >= 0))
+                    note(4, $sformatf("dwell %0d cycle %0d: write selects %b, one whole set expected", dwell, cycle, avg_write));
                 if (dwell >= 1 && averaged[dwell - 1] && link_set[dwell] >= 0)
-                    judge(4, link_set[dwell] != link_set[dwell - 1], $sformatf("%s: link written into set %0d, the set of the link before",
-                                                                               where, link_set[dwell]));
+                    if (!judge(4, link_set[dwell] != link_set[dwell - 1]))
+                        note(4, $sformatf("dwell %0d cycle %0d: link written into set %0d, the set of the link before", dwell,
+                                          cycle, link_set[dwell]));
             end
             set_now = averaged[dwell] && cycle >= 34 ? link_set[dwell] : -1;
             set_before = dwell >= 1 && averaged[dwell - 1] ? link_set[dwell - 1] : -1;
@@ -256,24 +304,27 @@ module limpet_schedule_tb;
             for (int index = 0; index < 8; index++) begin
                 expected = (set_now == index / 4 && (in_range(cycle, 34, 545) || cycle >= 578))
                            || (set_before == index / 4 && cycle <= 1);
-                judge(4, avg_write[index] == expected, $sformatf("%s: avg_mem[%0d] write select %b, schedule %b", where, index,
-                                                                 avg_write[index], expected));
+                if (!judge(4, avg_write[index] == expected))
+                    note(4, $sformatf("dwell %0d cycle %0d: avg_mem[%0d] write select %b, schedule %b", dwell, cycle, index,
+                                      avg_write[index], expected));
                 expected = (set_now == index / 4 && (in_range(cycle, 63, 542) || in_range(cycle, 607, 1086)))
                            || (set_before == index / 4 && in_range(cycle, 4, 1027));
-                judge(5, avg_read[index] == expected, $sformatf("%s: avg_mem[%0d] read select %b, schedule %b", where, index,
-                                                                avg_read[index], expected));
+                if (!judge(5, avg_read[index] == expected))
+                    note(5, $sformatf("dwell %0d cycle %0d: avg_mem[%0d] read select %b, schedule %b", dwell, cycle, index,
+                                      avg_read[index], expected));
             end
 
-            // link tag in the calibration, every cycle from the edge after the handoff to the last output. It reads the
-            // block's own nets, so it is built only on the RTL (SCHEDULE_INSIDE).
+            // Link tag in the calibration, every cycle from the edge after the handoff to the last output. It reads the
+            // block's own nets, so it is built only on the RTL (SCHEDULE_INSIDE, set by tests/schedule).
 `ifdef SCHEDULE_INSIDE
             if (tag_loading) begin
                 tag_expected = tag_offered;
                 tag_open = 1'b1;
             end
             if (tag_open)
-                judge(7, bench.dut.cal_tag === tag_expected, $sformatf("%s: calibration tag %h, handed over %h", where,
-                                                                       bench.dut.cal_tag, tag_expected));
+                if (!judge(TAG, bench.dut.cal_tag === tag_expected))
+                    note(TAG, $sformatf("dwell %0d cycle %0d: calibration tag %h, handed over %h", dwell, cycle,
+                                        bench.dut.cal_tag, tag_expected));
             if (bench.dut.cal_valid && bench.dut.cal_out_ready && bench.dut.cal_lag == 8'd255)
                 tag_open = 1'b0;
             tag_loading = bench.dut.corr_valid && bench.dut.corr_ready;
@@ -285,37 +336,66 @@ module limpet_schedule_tb;
     end
 
     // VERDICT
-    // The last line is the verdict in the bench's own words, so that the schedule runs also count as a second bench
-    // of the block: BENCH PASS only when the bench and every schedule check passed.
+    // The last line is the verdict in the bench's own words: BENCH PASS only when the bench and every schedule
+    // check that applies passed.
     final begin
         int frames;
         int failed_checks;
+        int judged;
         bit ok;
         string detail;
+
+        // Every gate and macro carries exactly one probe, and the four counted regions ran, so that no check
+        // passes for want of a probe.
+        for (int region = 0; region < 5; region++)
+            if (!judge(PROBES, limpet_schedule_probe::gate_probes[region] == 1))
+                note(PROBES, $sformatf("%0d probes on the clock gate of region %0d", limpet_schedule_probe::gate_probes[region],
+                                       region));
+        for (int index = 0; index < 8; index++)
+            if (!judge(PROBES, limpet_schedule_probe::avg_probes[index] == 1))
+                note(PROBES, $sformatf("%0d probes on avg_mem[%0d]", limpet_schedule_probe::avg_probes[index], index));
+        for (int index = 0; index < 2; index++)
+            if (!judge(PROBES, limpet_schedule_probe::ct_probes[index] == 1))
+                note(PROBES, $sformatf("%0d probes on ct_mem[%0d]", limpet_schedule_probe::ct_probes[index], index));
+        for (int region = 0; region < 4; region++)
+            if (!judge(PROBES, limpet_schedule_probe::gated_edges[region] > 0))
+                note(PROBES, $sformatf("no edge on the gated clock of region %0d", region));
 
         // Every cell takes one write a snapshot, a value or a zero. A transformed frame adds 16 buffer loads, 16 bins
         // written back and 16 record reads for each of its 32 cells.
         frames = bench.expected_count[1] / 32;
-        if (bench.passed) begin
-            judge(6, ct_reads[0] + ct_reads[1] == 1024 * frames, $sformatf("%0d and %0d reads for %0d frames, %0d expected",
-                                                                           ct_reads[0], ct_reads[1], frames, 1024 * frames));
-            judge(6, ct_writes[0] + ct_writes[1] == 32 * sweeps + 512 * frames,
-                  $sformatf("%0d and %0d writes for %0d sweeps and %0d frames, %0d expected", ct_writes[0], ct_writes[1], sweeps,
-                            frames, 32 * sweeps + 512 * frames));
-            judge(3, enables == 5'b0, $sformatf("enables %b at the end", enables));
+        if (bench.passed && applies) begin
+            if (!judge(7, ct_reads[0] + ct_reads[1] == 1024 * frames))
+                note(7, $sformatf("%0d and %0d reads for %0d frames, %0d expected", ct_reads[0], ct_reads[1], frames,
+                                  1024 * frames));
+            if (!judge(7, ct_writes[0] + ct_writes[1] == 32 * sweeps + 512 * frames))
+                note(7, $sformatf("%0d and %0d writes for %0d sweeps and %0d frames, %0d expected", ct_writes[0],
+                                  ct_writes[1], sweeps, frames, 32 * sweeps + 512 * frames));
+            if (!judge(3, enables == 5'b0))
+                note(3, $sformatf("enables %b at the end", enables));
         end
 
         failed_checks = 0;
+        judged = 0;
         for (int check = 0; check < CHECKS; check++) begin
 `ifndef SCHEDULE_INSIDE
-            if (check == 7) begin
-                $display("SCHEDULE NOT RUN %s: it reads the block's own nets, which a flattened copy does not name",
+            if (check == TAG) begin
+                $display("SCHEDULE NOT BUILT %s: it reads the block's own nets, so only tests/schedule builds it",
                          check_name[check]);
                 continue;
             end
 `endif
+            if (check != PROBES && !applies) begin
+                $display("SCHEDULE NOT APPLICABLE %s: %s", check_name[check], departure);
+                continue;
+            end
+            if (check == 7 && count_departure != "") begin
+                $display("SCHEDULE NOT APPLICABLE %s: %s", check_name[check], count_departure);
+                continue;
+            end
             ok = bench.passed && checked[check] > 0 && errors[check] == 0;
             failed_checks += int'(!ok);
+            judged++;
             detail = $sformatf("%0d of %0d samples wrong", errors[check], checked[check]);
             if (errors[check] > 0)
                 detail = {detail, ", first at ", first_error[check]};
@@ -324,6 +404,7 @@ module limpet_schedule_tb;
             $display("SCHEDULE %s %s: %s", ok ? "PASS" : "FAIL", check_name[check], detail);
         end
         $display("SCHEDULE %s records equal the model's", bench.passed ? "PASS" : "FAIL");
+        $display("schedule checks in %s: %0d judged, %0d failed", test_name, judged, failed_checks);
         $display("corner-turn accesses: reads %0d and %0d, writes %0d and %0d", ct_reads[0], ct_reads[1], ct_writes[0], ct_writes[1]);
         if (bench.passed && failed_checks == 0)
             $display("BENCH PASS");
