@@ -85,12 +85,14 @@ what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"
 
-# The schedule bench wraps the block's bench and checks, from the specification's schedule, that each regional clock
-# stops in its idle windows and that each macro select is active only on the scheduled accesses. It reads the clock
-# gates and the macros through probes bound to their modules. Its check of the calibration's link tag reads the
-# block's own nets and is built only by tests/schedule.
+# The schedule bench wraps the block's bench and holds each regional clock and macro select to the specification's
+# schedule, through probes bound to the kit's clock gate cell and to the two SRAM modules. The design check refuses a
+# bind in design.json's bench, and gatesim has no cell instances to bind to, so it stays a second bench here. It runs
+# every test whose stimulus follows the dwell schedule, and its check of the calibration's link tag is built only by
+# tests/schedule.
 [[extra_bench]]
 top = "limpet_schedule_tb"
 files = ["tests/schedule/limpet_schedule_tb.sv", "tb/limpet_tb.sv"]
-plusargs = ["+test=workload", "+test=partial"]
+plusargs = ["+test=workload", "+test=stall", "+test=axi", "+test=stop", "+test=drain", "+test=reset_host", "+test=cells",
+            "+test=partial", "+test=damaged"]
 timescale = "1ns/1ps"
