@@ -299,8 +299,9 @@ Runs
        the links of the model and sets STATUS.damaged
      - DR-6
 
-The eleven runs take about 6 s together on the RTL, of which workload takes
-1.6 s, partial 1.1 s and cells 0.9 s.
+The eleven runs take about 8 s together on the RTL (7.9 s on 27233f1, on a
+loaded machine), of which workload takes 2.1 s, reset_core 1.7 s and partial
+1.3 s.
 
 Gating simulation
 ~~~~~~~~~~~~~~~~~
@@ -334,23 +335,55 @@ flop instances, fails the run.
 Schedule simulation
 ~~~~~~~~~~~~~~~~~~~
 
-The schedule simulation (``tests/schedule/run.sh``) wraps the testbench in
-``limpet_schedule_tb`` and runs ``workload`` and ``partial``. It watches the
-gated clocks, the chip selects of the ten macros and the link tag in the
-calibration, and holds them in every cycle to the schedule and the idle
-windows of Limpet-CSP design specification (Schedule in the dwell, Clock
-gating). The testbench itself must stay at the ports for sign-off. The
-schedule bench reads the gates' enables and gated clocks and the macros'
-selects through probes bound to the kit's clock gate cell and to the two
-SRAM modules, each of which finds its region or macro in its own instance
-path, so it also builds on the flattened copy of the RTL that sign-off
-mutates. Sign-off runs it as a second bench of the block ([[extra_bench]],
-runs workload and partial), and its runs count for coverage and the
-mutants, but not at a release. The link tag check reads the block's own
-nets and is built only by tests/schedule (SCHEDULE_INSIDE); under sign-off
-the bench prints it as not run. The run ends with BENCH PASS only when the
-testbench and every schedule check passed. The checks are:
+The schedule bench (``tests/schedule/limpet_schedule_tb.sv``, top
+``limpet_schedule_tb``) wraps the testbench and holds the gated clocks, the
+chip selects of the ten macros and the link tag in the calibration, in every
+cycle, to the schedule and the idle windows of Limpet-CSP design
+specification (Schedule in the dwell, Clock gating). It reads the gates'
+enables and gated clocks and the macros' selects through probes bound to the
+kit's clock gate cell (at every drive strength) and to the two SRAM modules.
+Each probe finds its region or macro in its own instance path, so the bench
+also builds on the flattened copy of the RTL that sign-off mutates.
 
+The bench cannot be the block's own bench under sign-off. The design check
+refuses a ``bind`` in the bench that design.json names (bench/inside), and
+gatesim turns every kit cell of a netlist into expressions, so a clock gate
+probe has no instance to bind to there. Sign-off therefore runs the schedule
+bench as a second bench ([[extra_bench]]) in the nine runs whose stimulus
+follows the dwell schedule. Its runs count for coverage and the mutants, but
+not at a release. The link tag check reads the block's own nets and is
+built only by the schedule simulation (``tests/schedule/run.sh``, with
+SCHEDULE_INSIDE), which runs workload and partial. Elsewhere the bench prints
+it as not built.
+
+The checks are judged in a run only where its stimulus follows the
+continuous dwell schedule that they encode. In the other runs each check
+prints ``SCHEDULE NOT APPLICABLE`` with the reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - runs
+     - schedule checks
+   * - workload, axi, stop, drain, reset_host, cells, partial, damaged
+     - all judged. In stop the sweep restarts at a dwell boundary, and in
+       reset_host the host reset touches nothing that the checks watch
+   * - stall
+     - all judged except the corner-turn access counts, because the run stops
+       after 6 of the 16 links of its sweep and the counts hold for whole
+       sweeps only
+   * - reset_core, reset_cfg
+     - not applicable, because the reset cuts a sweep in mid-dwell (and
+       rst_core_n restarts the dwell count), so no dwell schedule holds across
+       it. The probe check is still judged
+
+A check that applies and saw no sample fails, as does every check when the
+testbench fails. The run ends with BENCH PASS only when the testbench and
+every check that applies passed. The checks are:
+
+- every clock gate and macro carries exactly one probe, and the averaging,
+  correlation, calibration and Doppler clocks each had an edge
 - the averaging clock has no edge in cycles 3 to 31 and 547 to 575, and none
   in a dwell without a link apart from cycles 0 to 2, which finish the write
   tail of the link before
@@ -365,10 +398,10 @@ testbench and every schedule check passed. The checks are:
 - the read select of each averaging macro is active exactly in cycles 63 to
   542 and 607 to 1086 on the link's own set and in cycles 4 to 1027 on the set
   written in the dwell before
-- the two corner-turn macros are never read on the same Doppler edge, and a
-  run makes 1,024 reads for each frame sent (16 buffer loads and 16 record
-  reads a cell) and 32 writes a sweep plus 512 a frame (a value or a zero for
-  each cell and snapshot, and 16 bins written back a cell)
+- the two corner-turn macros are never read on the same Doppler edge
+- a run makes 1,024 corner-turn reads for each frame sent (16 buffer loads
+  and 16 record reads a cell) and 32 writes a sweep plus 512 a frame (a value
+  or a zero for each cell and snapshot, and 16 bins written back a cell)
 - from the edge after each handoff until the last output of the link is
   taken, the calibration offers in every cycle the tag that came with the pass
 
@@ -378,8 +411,8 @@ request of the cycle before and the edge that ends that cycle still reaches
 the region.
 
 The variants build a changed copy of one RTL file under the work folder and
-show that each check can fail. Four of them are survivors of the mutants
-check.
+show that each check can fail. Four of them are survivors of the block's own
+bench in the mutants check.
 
 .. list-table::
    :header-rows: 1
@@ -402,16 +435,16 @@ check.
      - averaging macro writes and reads, from cycle 0, then the records
    * - ct_read_on
      - read select of ct_mem[1] held active (survivor)
-     - corner-turn accesses
+     - corner-turn reads on one edge, corner-turn access counts
    * - tag_bit
      - bit 24 of the calibration's link tag register inverted at its output
        (survivor)
      - link tag, in every second cycle
 
 In every variant except ``avg_selects_on`` the records still equal the
-model's, so only these checks see the change. On the RTL of 1ef5259 the clean
-run passes all 18 checks, and each variant takes about 65 s with its build at
-two threads.
+model's, so only these checks see the change. On the RTL of 27233f1 the clean
+run passes all 22 lines (ten checks and the records, in each of the two
+runs), and each variant takes about 68 s with its build at two threads.
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
@@ -422,23 +455,34 @@ design,bench`` (17 of 17 items), with ``link_cycles`` 1,088 and
 simulation passes its 14 checks, and ``tests/reset_x/run.sh`` passes 2,640
 checks of the control outputs after reset. Coverage reaches the bar (lines and
 branches over 90%). Mutants: the testbench alone catches 25 of the 30 drawn
-over all modules, against a bar of 26, and 18 of the 20 in control logic
-(``signoff run signoff/limpet.toml --only mutants`` on 1ef5259, 747 s at two
-threads). None of its five survivors changes a port, so the testbench cannot
-catch them. With the schedule bench as a second bench, the two catch 28 of
-30 and 19 of 20 (``signoff run signoff/limpet.toml --only
-lock,design,bench,coverage,mutants`` on c8c1f7f, 181 s for the mutants,
-runs/mutants-second-bench.rst): the schedule bench catches the correlation
-enable stuck on (drawn twice, once at the gate), the read select of ct_mem[1]
-stuck on, and in the control draw the correlator's read_final stuck at 0.
-Three survive. The inverted sweep bit of the calibration's link tag fails
-only the link tag check, which sign-off does not build. A lost reset of the
-valid flop at the end of the Doppler read pipeline loads one word into the
-transform buffer at the first Doppler edge after a core reset, and the next
-frame's sixteen loads replace it before a term reads it, so no check here
-sees it. The calibration's window_done stuck at 1 (control draw) was not
-analysed further. At a release sign-off counts the testbench alone, so the
-release bar of 26 is still missed at 25.
+over all modules, against a bar of 26, and 18 of the 20 in control logic.
+None of its five survivors changes a port. With the schedule bench as a
+second bench in its nine runs, the two catch 28 of 30 and 19 of 20
+(``signoff run signoff/limpet.toml --only
+lock,design,bench,gatesim,coverage,mutants`` on 27233f1, 995 s for the
+mutants). The schedule bench catches the correlation enable stuck on (drawn
+twice, once at the gate), the read select of ct_mem[1] stuck on, and in the
+control draw the correlator's read_final stuck at 0, each first in its drain
+run. Three survive:
+
+- The inverted sweep bit of the calibration's link tag fails only the link
+  tag check, which sign-off does not build. The register toggles on every
+  calibration edge, and by the schedule the output and the Doppler engine
+  sample it an even number of edges after each load, so none of the runs
+  shows it at a port.
+- A lost reset of the valid flop at the end of the Doppler read pipeline
+  loads one word into the transform buffer at the first Doppler edge after a
+  core reset, and the next frame's sixteen loads replace it before a term
+  reads it.
+- The calibration's window_done stuck at 1 (control draw) was not analysed
+  further.
+
+At a release sign-off counts the testbench alone, so the release bar of 26
+is still missed at 25 (83.3%). A release run cannot be limited with
+``--only``, so this figure is taken from the note of the normal run. The
+schedule bench cannot take the testbench's place, as described under
+Schedule simulation, and the five survivors of the testbench change no port,
+so no port-level test catches them.
 
 Three faults were found by these runs and fixed in the RTL:
 
@@ -455,5 +499,9 @@ In the stall run the dropped record adds nothing to LOSS.words, which counts
 the data words cut from the two truncated records. After a host reset
 LOSS.words counts the words the core side dropped, which can be one fewer
 than the words the host never saw, because a word already in the host's
-output register is lost with the reset. The runs have not yet been made on a
-synthesized netlist (gatesim).
+output register is lost with the reset.
+
+The eleven runs pass gatesim on the synthesized netlist
+(``build/flow/1_synth.v``) from three random starts and from all ones, 44
+runs in all, on 27233f1. The final netlist was not in place for that run, so
+gatesim could not run on it.
