@@ -72,7 +72,7 @@ lock,design,bench,gatesim,coverage,mutants`` on 27233f1:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside this checkout, nothing compared)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        17 of 17 items passed, 353 s
    PASS  coverage     3 of 3 items passed, 355 s
