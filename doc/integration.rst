@@ -462,8 +462,8 @@ One supply pair, VPWR and VGND, feeds the cells and the macros. The block's
 grid is met1 rails, met4 vertical straps at a 54.28 um pitch, and met5
 horizontal strap pairs across the whole width. Each pair is a VGND strap and
 a VPWR strap, 1.6 um wide with 1.8 um between them, and the pairs repeat
-every 27.2 um. The VGND straps lie at y = 23.34 + 27.2k um and the VPWR
-straps at y = 26.74 + 27.2k um (lower edges, k = 0 to 61), 62 straps on
+every 27.2 um. The VGND straps lie at y = 23.03 + 27.2k um and the VPWR
+straps at y = 26.43 + 27.2k um (lower edges, k = 0 to 61), 62 straps on
 each net.
 
 The chip feeds the block at both ends of every met5 strap, where its ring or

@@ -555,10 +555,9 @@ one piece with no macro inside it.
   the configuration block and the port logic sent their nets across the
   macros to the logic in the middle.
 - The upright macros' top edge stands 0.6 um above a 6.9 um routing-cell
-  line, so that the routing cell holding a macro's north pins lies outside
-  its blockages. The met5 straps' phase (15.98 um) sets the turned macros'
-  height: it puts the centre of each side-face pin on a met3 track, and
-  their top edge 0.91 um above a routing-cell line.
+  line, and the met5 straps' phase (15.67 um) puts the turned macros' top
+  edge there as well, so that the routing cell holding a macro's north pins lies outside
+  its blockages.
 - Pins are spread over the stretches of each edge that no macro within
   60 um closes off, so that each opens onto a gap.
 - The clock hub (the three root muxes and the five regional gates) sits in
@@ -597,7 +596,7 @@ Power grid
 ----------
 
 The grid is met1 rails, met4 vertical straps at 54.28 um and met5 horizontal
-strap pairs at 27.2 um, starting 15.98 um above the core's lower edge, that run
+strap pairs at 27.2 um, starting 15.67 um above the core's lower edge, that run
 over the macros onto their met4 supply pins.
 One supply pair (VPWR and VGND) feeds cells and macros. The block is fed at
 both ends of every met5 strap on the west and east edges, 124 points on each

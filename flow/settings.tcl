@@ -163,17 +163,12 @@ set strap4_pitch 54.28
 set strap5_width 1.6
 set strap5_spacing 1.8      ;# pair centres 3.4 um apart, as a turned macro's lower supply pins
 set strap5_pitch 27.2
-# The turned corner-turn macros stand on a strap pair, so the straps' phase also sets where they fall. At 15.67 um
-# their top edge lay 0.6 um above a routing-cell line, as the upright macros' does, but every side-face pin centre lay
-# 0.37 um above a met3 track and 0.31 um below the next, so no track crossed a pin and the router entered each pin
-# along the track in the 0.30 um gap beside it, onto the neighbouring pin (runs/pin-access-trial.rst). At 15.98 um
-# each pin centre lies on a met3 track, so a via3 on the track lands inside the pin, 0.325 um from its neighbours, and
-# the top edge lies 0.91 um above the line, still in the routing cell above the macro's blockages. At 16.01 (a
-# half pitch) the via3 fell 0.03 um off the centre, 0.295 um from the neighbouring pin. At 13.6 the routing cell that
-# holds their north pins was closed on every side and four pin nets overflowed, and at 15.27, 0.2 um above the line,
-# the pins' nets were routed through the macro's blocked cells (runs/routability-trial.rst). The phase depends on
-# the band's height: the pair that holds the macro is the one nearest the band's middle.
-set strap5_offset 15.98
+# The turned corner-turn macros stand on a strap pair, so the straps' phase also sets where their top edge falls. At
+# 15.67 um it lies 0.6 um above a routing-cell line, as the upright macros' does. At 13.6 the routing cell that holds
+# their north pins was closed on every side and four pin nets overflowed, and at 15.27, 0.2 um above the line, the
+# pins' nets were routed through the macro's blocked cells (runs/routability-trial.rst). The phase depends on the
+# band's height: the pair that holds the macro is the one nearest the band's middle.
+set strap5_offset 15.67
 # The island's turned macros stand on the south core edge, so there the first strap pair lies over their lower
 # supply pins.
 if {$arrangement eq "island"} {
