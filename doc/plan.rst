@@ -558,6 +558,9 @@ one piece with no macro inside it.
   line, and the met5 straps' phase (15.67 um) puts the turned macros' top
   edge there as well, so that the routing cell holding a macro's north pins lies outside
   its blockages.
+- The met3 tracks start 0.71 um above the die's lower edge, not at the
+  kit's 0.34 um, so that a track runs through the centre of every side-face
+  pin of the turned macros.
 - Pins are spread over the stretches of each edge that no macro within
   60 um closes off, so that each opens onto a gap.
 - The clock hub (the three root muxes and the five regional gates) sits in

@@ -318,6 +318,32 @@ switch $arrangement {
     }
 }
 
+# MET3 TRACKS
+# A turned corner-turn macro's side-face pins are 0.38 um met4 shapes at a 0.68 um pitch. On the kit's met3 tracks
+# every pin centre lay 0.37 um off a track, so no track crossed a pin, and the router reached each pin along the track
+# in the 0.30 um gap beside it, onto the neighbouring pin (runs/pin-access-trial.rst). The met3 grid is moved so that a
+# track runs through every side-face pin centre; both turned macros share one phase.
+set met3 [[ord::get_db_tech] findLayer met3]
+set met3_pitch [expr {round(0.68 * $dbu)}]
+set met3_offset {}
+foreach inst $ct {
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set pin [[$inst findITerm din0\[0\]] getBBox]
+    set phase [expr {(([$pin yMin] + [$pin yMax]) / 2) % $met3_pitch}]
+    if {$met3_offset ne {} && $phase != $met3_offset} {
+        error "turned corner-turn macros' side pins lie on different met3 phases ($met3_offset and $phase dbu)"
+    }
+    set met3_offset $phase
+}
+if {$met3_offset ne {}} {
+    if {$met3_offset < $met3_pitch / 2} {
+        incr met3_offset $met3_pitch
+    }
+    odb::dbTrackGrid_destroy [$block findTrackGrid $met3]
+    make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset [expr {$met3_offset / double($dbu)}] -y_pitch 0.68
+    puts "met3 tracks: y offset [expr {$met3_offset / double($dbu)}] um, on the turned corner-turn macros' side pins"
+}
+
 # ROWS AND TAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
