@@ -26,6 +26,12 @@ on the west and east edges are met3 shapes of 0.80 x 0.30 um, and pins on the
 south and north edges are met2 shapes of 0.14 x 0.485 um. Coordinates are
 pin centres from the block's lower-left corner, along the edge.
 
+The block's met3 tracks start 0.71 um above its lower edge at the kit's
+0.68 um pitch, not at the kit's 0.34 um, so that they run through the
+centres of the turned corner-turn macros' side pins, and the west and east
+pins lie on them. A chip on the kit's met3 grid should place the block at
+y = 0.31 + 0.68k um, where the block's pins fall on the chip's tracks.
+
 Each edge's pins are spread over the stretches that no macro closes off,
 which gives the groups below. Within a stretch the pin placer orders them by
 wire length, not by index, so the order of a bus's bits must be taken from
@@ -41,13 +47,13 @@ the abstract.
      - pins, in order of rising coordinate
    * - west
      - met3
-     - 443.02 to 510.34
-     - 30 adc_data bits at a 2.04 um pitch, with clk_core at 457.30,
-       scan_clk at 477.70 and rst_core_n at 504.22 between them, then
-       adc_valid at 510.34
+     - 443.39 to 510.71
+     - 30 adc_data bits at a 2.04 um pitch, with clk_core at 457.67,
+       scan_clk at 478.07 and rst_core_n at 504.59 between them, then
+       adc_valid at 510.71
    * -
      -
-     - 1,195.78 to 1,263.10
+     - 1,196.15 to 1,263.47
      - the other 34 adc_data bits
    * - north
      - met2
@@ -57,13 +63,13 @@ the abstract.
        at 2,226.17
    * - east
      - met3
-     - 443.02 to 510.34
-     - four res_data bits, then clk_host at 481.78, rst_host_n at 483.82,
-       res_valid at 485.86, res_ready at 487.90 and res_last at 489.94, then
+     - 443.39 to 510.71
+     - four res_data bits, then clk_host at 482.15, rst_host_n at 484.19,
+       res_valid at 486.23, res_ready at 488.27 and res_last at 490.31, then
        ten res_data bits
    * -
      -
-     - 1,195.78 to 1,230.46
+     - 1,196.15 to 1,230.83
      - the other 18 res_data bits
    * - south
      - met2
