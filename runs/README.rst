@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst` and `twelfth-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst`, `twelfth-pass.rst`, `mutants-release-bench.rst` and `met3-tracks.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -458,3 +458,19 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 63 (first route), 172 (antenna round), 18 (ECO round 1), 10 (ECO round 2), 8 (sign-off), 4 (kit deck)
      - 694,150
+   * - first attempt at side pins on met3 tracks: make signoff of 1458af8 (straps and turned macros 0.31 um higher) from a clean clone, 8 threads (met3-tracks.rst)
+     - global route, stopped in the incremental route after hold repair
+     - +0.46 (tree stage, placement estimate)
+     - 0.00
+     - -0.842 (global route estimate, before repair)
+     - 0 after 28 and 41 overflow iterations; 315 cells in the congestion report
+     - not run
+     - not reported
+   * - trial: met3 tracks at 0.71 um on 0a43848, outside the flow, 5 threads (met3-tracks.rst)
+     - detailed route iteration 1, stopped for the whole build of 3c64bf1
+     - +0.77 (tree stage, placement estimate)
+     - 0.00
+     - +0.09 (tree stage)
+     - 0 after 14 and 15 overflow iterations; 16 cells in the congestion report
+     - 35,319 (iteration 0), 18,349 (iteration 1)
+     - not reported
