@@ -80,3 +80,12 @@ A trial of the same grid on 0a43848, outside the flow at 5 threads, reached
 the detailed route (35,319 violations after iteration 0 and 18,349 after
 iteration 1) and was stopped to give its cores to the whole build of
 3c64bf1.
+
+Result
+------
+
+The whole build of 3c64bf1 is the thirteenth pass (runs/thirteenth-pass.rst).
+The router ended at 26 violations after the first route (63 in the twelfth
+pass), 28 after the antenna round (172) and 2 after the ECO stage (10). Only
+the two din0[24] shorts stay, entered by a wrong-way met4 wire on a met4
+track 0.37 um below the pin centre. The track grid is kept.
