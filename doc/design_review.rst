@@ -167,11 +167,13 @@ has not yet passed is listed as open in the README and in signoff/pending.
        calibration flops reach 3.514 ns with no pad, and every stage but
        the root mux is over its budget), and 3.440 ns on the twelfth pass's
        on the kit's maximum RC, once the ungated SRAM root drove one node a
-       copy (met; every stage but the root mux is still over its own
-       budget), with the insertion split by stage against the budget
-       (runs/fourth-pass.rst, runs/clock-insertion.rst, runs/sixth-pass.rst,
-       runs/eighth-pass.rst, runs/tenth-pass.rst, runs/rc-corners.rst,
-       runs/eleventh-pass.rst, runs/twelfth-pass.rst)
+       copy (met there), and 3.772 ns on the thirteenth pass's, at
+       ct_mem[1]'s clk0 behind the Doppler gate (open again; every stage but
+       the root mux is over its own budget), with the insertion split by
+       stage against the budget (runs/fourth-pass.rst,
+       runs/clock-insertion.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
+       runs/tenth-pass.rst, runs/rc-corners.rst, runs/eleventh-pass.rst,
+       runs/twelfth-pass.rst, runs/thirteenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -187,9 +189,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        unpadded, 0.475 ns on the tenth's on the typical RC, after the ECO
        stage padded them, and 0.586 ns on the eleventh's on the kit's
        maximum RC, where clk_core's own skew is 0.586 ns, and 0.433 ns on
-       the twelfth pass's on the maximum RC (runs/fourth-pass.rst,
-       runs/sixth-pass.rst, runs/eighth-pass.rst, runs/tenth-pass.rst,
-       runs/eleventh-pass.rst, runs/twelfth-pass.rst): met
+       the twelfth pass's on the maximum RC (met there), and 0.589 ns on the
+       thirteenth pass's (runs/fourth-pass.rst, runs/sixth-pass.rst,
+       runs/eighth-pass.rst, runs/tenth-pass.rst, runs/eleventh-pass.rst,
+       runs/twelfth-pass.rst, runs/thirteenth-pass.rst): open
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
