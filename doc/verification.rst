@@ -301,7 +301,8 @@ Runs
 
 The eleven runs take about 8 s together on the RTL (7.9 s on 27233f1, on a
 loaded machine), of which workload takes 2.1 s, reset_core 1.7 s and partial
-1.3 s.
+1.3 s. On f5ed157 they took 2.9 s and 3.5 s in two measurements, one run at a
+time, on a machine shared with place-and-route jobs.
 
 Gating simulation
 ~~~~~~~~~~~~~~~~~
@@ -474,15 +475,93 @@ run. Three survive:
   loads one word into the transform buffer at the first Doppler edge after a
   core reset, and the next frame's sixteen loads replace it before a term
   reads it.
-- The calibration's window_done stuck at 1 (control draw) was not analysed
-  further.
+- The calibration's window_done stuck at 1 (control draw) changes no port,
+  as the table under Survivors of the testbench shows.
 
 At a release sign-off counts the testbench alone, so the release bar of 26
-is still missed at 25 (83.3%). A release run cannot be limited with
-``--only``, so this figure is taken from the note of the normal run. The
-schedule bench cannot take the testbench's place, as described under
-Schedule simulation, and the five survivors of the testbench change no port,
-so no port-level test catches them.
+is still missed at 25 (83.3%), with 18 of 20 in control logic. A release run
+cannot be limited with ``--only``. On f5ed157 we therefore ran the mutants
+check with a copy of ``signoff/limpet.toml`` that has no [[extra_bench]],
+kept outside version control, and it gave the same 25 of 30 and 18 of 20.
+The schedule bench cannot take the testbench's place, as described under
+Schedule simulation.
+
+Survivors of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors of the testbench change no port, so no port-level check in
+the testbench can catch them. We tested this on sign-off's mutated netlist
+of f5ed157 with a copy of the testbench, kept outside version control, that
+writes every output port at every clk_core and clk_host edge. Each survivor
+was switched on in turn and its trace compared with the trace of the same
+run without a mutant:
+
+- the eleven runs of the testbench, from all ones
+- 65 runs of a seeded random sequence of run writes, STATUS clears,
+  register reads, host stalls and resets of each domain at random times,
+  with random samples (40 from all ones, 15 from random starts and 10 from
+  zeros)
+- one run of 4,200 sweeps of a one-link table for the link tag mutant, in
+  which the sweep field of the link headers passes 0x1000 and the frame
+  field of the cell headers passes 0x100
+
+No trace differed. In the first three random runs the same copy showed
+mutants 3, 9 and 21, which the testbench catches, at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port sees it
+   * - 1
+     - bit 24 of the calibration's link tag inverted
+     - Yosys keeps the register's hold as a feedback mux, so the inverted
+       bit toggles on every calibration edge. The output takes the tag with
+       lag 0 and the Doppler engine with lag 255, each a fixed number of
+       edges after the pass that loaded it, and both samples fall where the
+       bit shows the loaded value. The calibration never waits for the
+       output or the host, so no input moves them. The bit's value plays no
+       part, as the 4,200-sweep run shows.
+   * - 13
+     - correlation gate enable stuck at 1 at the gate
+     - The correlator gets every edge. Its read and valid flops change only
+       at a start, during its own reads or in a flush, and its free-running
+       data registers reach the calibration only through terms that the
+       valid chain qualifies.
+   * - 29
+     - correlation enable requested in every cycle
+     - As mutant 13. The enable also qualifies the correlator's macro reads
+       and its handoff, but both happen only while the correlator is busy,
+       and busy holds the enable high anyway.
+   * - 15
+     - read select of ct_mem[1] stuck on
+     - The macro reads in every Doppler cycle, and the Doppler engine uses
+       its data only for the reads that it issued to that macro.
+   * - 30
+     - ``u_dop.ready_valid`` never reset
+     - After a core reset the flop keeps its value until the first Doppler
+       edge, which shifts at most one word into the idle transform's input
+       buffer. Each cell's transform shifts in its own sixteen words,
+       counted from zero, before a term reads the buffer.
+   * - 91 (control)
+     - ``u_corr.read_final`` stuck at 0
+     - Reads go on past pass 15 and wrap to pass 0 of the same set, until
+       the correlation clock stops after the final handoff or the next
+       start clears the count. Those reads never reach word 63, so no extra
+       pass is offered.
+   * - 93 (control)
+     - ``u_cal.window_done`` stuck at 1
+     - The calibration would take a pass before its window is empty, but
+       passes come every 64 cycles, just as a window's 16 outputs have been
+       stepped, so none comes early.
+
+Mutants 13, 15, 29 and 91 show only in the regional clocks and macro
+selects that the schedule bench watches inside the block, which is why it
+catches them. Mutants 1, 30 and 93 survive both benches under sign-off.
+Of these only mutant 1 is seen at all, by the link tag check of the schedule
+simulation, which sign-off does not build.
 
 Three faults were found by these runs and fixed in the RTL:
 

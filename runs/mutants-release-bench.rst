@@ -135,20 +135,134 @@ breaks. All eleven runs on the RTL took 7.9 s for ``limpet_tb`` and 8.3 s for
      - 44 of 44 runs pass
      -
 
+Survivors at the ports on f5ed157
+---------------------------------
+
+We set out to make ``limpet_tb`` catch one or two more survivors by checks
+at the ports, such as a link whose tag uses bit 24 or an output judged
+right after a reset. The RTL, the testbench and signoff/limpet.toml have not
+changed since 27233f1, so we first measured the release figure again and
+then looked for any port at which a survivor differs.
+
+What was run
+~~~~~~~~~~~~
+
+- The release count, with a copy of ``signoff/limpet.toml`` that stops
+  before [[extra_bench]] and is kept outside version control:
+  ``signoff run -j 2 COPY --only lock,design,bench,coverage,mutants``. It
+  took 7 min 46 s, 465 s of it in mutants, with the survivors of the table
+  below.
+- A copy of ``limpet_tb``, outside version control, that writes every output
+  port at every clk_core and clk_host edge. It was built, with sign-off's
+  own command, on the mutated netlist of that run, so each mutant is
+  switched on by its number. Every survivor was run against the same run
+  with no mutant, and the traces were compared.
+- The eleven runs of the testbench, from all ones, as sign-off starts them.
+- 65 runs of a seeded random sequence of 30 steps. Each step writes run,
+  clears STATUS, reads STATUS, LOSS and SWEEPS, changes the host stall, or
+  resets one domain for 1 to 40 cycles at a random time, and then waits up
+  to 2,500 cycles. A clk_cfg reset is followed by a new setup. Samples are
+  random, with adc_valid low in one cycle of 2,000. Seeds 1 to 40 start from
+  all ones, 41 to 55 from random values and 56 to 65 from zeros.
+- One run of 4,200 sweeps of a one-link table with 32 cells on that link,
+  with and without mutant 1. Its link headers reach sweep 0x1067 and its
+  cell headers frame 0x105, so bit 24 of the tag is 1 from sweep 4,096.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 16 16 18
+
+   * - mutant
+     - change
+     - eleven runs
+     - 65 random runs
+     - 4,200 sweeps
+   * - 1
+     - u_cal.link_tag[24] inverted
+     - same
+     - same
+     - same
+   * - 13
+     - u_seq.en_corr stuck at 1 at the gate
+     - same
+     - same
+     - not run
+   * - 15
+     - ct_mem[1] read select stuck on
+     - same
+     - same
+     - not run
+   * - 29
+     - force_on stuck at 1 in the en_corr request
+     - same
+     - same
+     - not run
+   * - 30
+     - u_dop.ready_valid never reset
+     - same
+     - same
+     - not run
+   * - 91 (control)
+     - u_corr.read_final stuck at 0
+     - same
+     - same
+     - not run
+   * - 93 (control)
+     - u_cal.window_done stuck at 1
+     - same
+     - same
+     - not run
+
+"same" means that every output port had the same value at every edge. To
+show that the traces can differ, mutants 3, 9 and 21, which the testbench
+catches, were run in seeds 1 to 3 of the random sequence. Each of them
+changed the trace in all three.
+
+The link tag mutant toggles and does not fix the bit, because sign-off
+inverts the register's output for all its readers, the hold mux among them.
+The two places that take the tag sample it a fixed number of calibration
+edges after each load, at a phase where it shows the loaded value, and no
+input moves that phase. So a test with bit 24 set sees nothing more than one
+without it. The 4,200-sweep run took 76 s to simulate (96 s with the
+mutant), against 40 s for all runs of a bench. Limpet-CSP
+verification, section Survivors of the testbench, gives the reason for each
+of the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - f5ed157
+     - bar
+   * - all, block's bench alone (release)
+     - 25 of 30
+     - 26
+   * - control, block's bench alone (release)
+     - 18 of 20
+     - 14
+   * - eleven runs one at a time
+     - 2.9 s and 3.5 s
+     -
+   * - bench check at -j 2, with the build
+     - 61 s
+     -
+
+We did not change ``limpet_tb``. A check at the ports would catch none of
+these mutants, so the release figure and the bench's run time stay as they
+were, and there is no after column.
+
 What stays open
 ---------------
 
 - The release bar is still missed at 25 of 30 (83.3% against 85%). The five
-  survivors of ``limpet_tb`` change no port in any run here, so a test held
-  to the ports cannot catch them, and the design was not changed.
-- The link tag register with bit 24 inverted toggles on every calibration
-  edge. By the schedule the output takes the header's sweep field with the
-  first output (cycle 113), 40 cycles after the handoff of pass 0, and the
-  Doppler engine takes the frame with the last output (cycle 45 of the next
-  dwell), 100 cycles after the last handoff. The calibration clock runs
-  through both spans, so each sample falls an even number of edges after the
-  load and sees the right value, which agrees with the records of the
-  tag_bit variant.
+  survivors of ``limpet_tb`` change no port in any run here, including the
+  random and long runs on f5ed157, so a test held to the ports cannot catch
+  them, and the design was not changed.
 - gatesim did not run on the final netlist, which was not in place.
-- The link tag check is still built only by the schedule simulation, and
-  survivor 93 was not analysed.
+- The link tag check is still built only by the schedule simulation.
+- The random sequence does not cover scan_mode or scan_en, which the
+  functional mode holds at 0.
