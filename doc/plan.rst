@@ -445,6 +445,13 @@ muxes stand beside them, are fed from scan_clk over matched routes, and their
 trees are built to clk_core's mean insertion, because in shift mode scan_clk
 runs through all three trees and is held to 0.5 ns of skew.
 
+The corner-turn macros' four clock pins lie 1.0 to 1.4 mm from the hub, at
+the west and east ends of the middle band, behind the Doppler gate. They get
+no tree. A buffer beside the gate drives one chain of four clkinv_16 to each
+pin, with at most 600 um of wire a stage, since a tree with two loads a node
+took 0.5 ns a level over that distance and made these pins the latest sinks
+of clk_core.
+
 Size
 ----
 

@@ -225,7 +225,8 @@ foreach inst [list $mux_cfg $mux_host] clock {clk_cfg clk_host} {
 # Where a branch has macros or buffers among its flops, the tree builder gives them a short tree of their own and
 # puts an extra buffer in front of the flops, which left the corner-turn macros 1.9 ns ahead of the Doppler flops.
 # Macro clock pins behind a gate move to a buffer of their own beside the gate instead. That buffer hangs on the
-# root net while the trees are built, and is moved behind its gate afterwards.
+# root net, out of sight of the tree builder and of every step that reshapes the trees, until its pins get inverter
+# chains of their own and it moves behind its gate (GATED MACRO CHAINS).
 set gated_macros {}
 foreach inst $gates {
     set macros {}
@@ -240,8 +241,6 @@ foreach inst $gates {
     set gate_net [[$inst findITerm GCLK] getNet]
     set net [buffer_chain $root_net $macros [list $below] [$gate_net getName]_memory $trunk_buffer]
     dict set gated_macros [$gate_net getName]_memory_1 $gate_net
-    lappend branch_nets $net
-    dict set clock_of [$net getName] clk_core
 }
 
 # LEGALIZE TRUNK
@@ -276,12 +275,6 @@ set names [lmap net $branch_nets {$net getName}]
 clock_tree_synthesis -clk_nets $names -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -dont_use_dummy_load -apply_ndr none
-
-dict for {name gate_net} $gated_macros {
-    set input [[$block findInst $name] findITerm A]
-    $input disconnect
-    $input connect $gate_net
-}
 
 # ROOT BUFFERS
 # The tree builder puts each tree's first buffer at the middle of its sinks. It is brought back below its driver
@@ -771,6 +764,74 @@ if {$odd > 0} {
     error "$odd clock sinks behind an odd number of inverters"
 }
 
+# GATED MACRO CHAINS
+# The tree builder took the gated macros' clock pins, the corner-turn macros' four at the west and east ends of the
+# middle band, 740 to 1,140 um from the hub, as a tree of its own: a clkbuf_16 with three loads and then a clkinv_16
+# driving 1,100 um of wire, 0.57 and 0.53 ns a stage at ss on global routes, and those pins came latest of all
+# clk_core sinks, 3.772 ns after extraction against 3.5 (thirteenth pass, runs/thirteenth-pass.rst). Once behind
+# its gate among the tree's roots, the macro buffer was also copied by the root split and given a leaf buffer
+# in front of each pin by the macro pin step, so it stays on the root net until here. The clk_core
+# trunk covers 590 um a stage in 0.25 ns with clkinv_16. Each gated macro clock pin now gets a chain of its own
+# from its gate's macro buffer: an even number of clkinv_16, the first beside the macro buffer and the last at the
+# pin's face point (macro_face_point), the rest evenly spaced between on the straight line and slid clear of the
+# macros, with at most macro_chain_stage um of wire a stage counted along x and y. The chains join the branches
+# after the trees and the inverter pairs, so that the balance measures their pins and pads their last inverters.
+proc macro_face_point {iterm} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set macro [$iterm getInst]
+    set pin [$iterm getBBox]
+    set box [$macro getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set gap [expr {$macro_halo + 5.0}]
+    set faces [list \
+        [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - $gap}] $y] \
+        [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + $gap}] $y] \
+        [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - $gap}]] \
+        [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + $gap}]]]
+    lassign [lindex [lsort -real -index 0 $faces] 0] - x y
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + $gap), [$core xMax] / double($dbu) - $gap)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + $gap), [$core yMax] / double($dbu) - $gap)}]
+    return [list $x $y]
+}
+
+set chain_branches {}
+set chain_report [open $reports/macro_chains.rpt w]
+dict for {name gate_net} $gated_macros {
+    set memory [$block findInst $name]
+    set input [$memory findITerm A]
+    $input disconnect
+    $input connect $gate_net
+    $memory setPlacementStatus LOCKED
+    set net [[$memory findITerm X] getNet]
+    set from [inst_location $memory]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set to [macro_face_point $iterm]
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set count [expr {int(ceil($length / $macro_chain_stage)) + 1}]
+        set count [expr {max(2, $count + $count % 2)}]
+        set points [list $from]
+        for {set i 1} {$i < $count} {incr i} {
+            set t [expr {double($i) / ($count - 1)}]
+            set point [list [expr {[lindex $from 0] + $t * ([lindex $to 0] - [lindex $from 0])}] \
+                [expr {[lindex $from 1] + $t * ([lindex $to 1] - [lindex $from 1])}]]
+            lappend points [expr {$i == $count - 1 ? $to : [clear_of_macros $from $to $point]}]
+        }
+        set prefix [string map {. _ [ _ ] _ \\ ""} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_chain
+        buffer_chain $net [list $iterm] $points $prefix $pair_inverter
+        puts $chain_report [format "%-44s %d clkinv from %7.1f %7.1f to %7.1f %7.1f, %5.0f um along x and y" \
+            $prefix $count {*}$from {*}$to $length]
+    }
+    lappend branch_nets $net
+    dict set clock_of [$net getName] clk_core
+    dict set chain_branches [$net getName] 1
+}
+close $chain_report
+
 # BRANCH BALANCE
 # The tree builder balances each branch on its own. Every branch, clk_cfg and clk_host included, is measured at ss
 # and gets clock buffers in front of its root buffer until its latest sink comes within a step of the latest
@@ -890,7 +951,7 @@ foreach round {1 2 3} {
     set changed 0
     foreach net $branch_nets {
         set branch [$net getName]
-        if {[string match *dlclkp* [[[driver_of $net] getMaster] getName]]} continue
+        if {[string match *dlclkp* [[[driver_of $net] getMaster] getName]] || [dict exists $chain_branches $branch]} continue
         set pin [get_pins [dict get $root $branch]]
         set gained [expr {[late_arrival $pin [dict get $clock_of $branch]] - [dict get $start $branch]}]
         set missing [expr {[dict get $shift $branch] - $gained}]

@@ -252,6 +252,7 @@ set memory_root_fanout 1      ;# loads on each copy of the ungated SRAM root, wh
 set pad_minimum 0.3           ;# shortfall that takes a first buffer at a branch root
 set root_mux sky130_fd_sc_hd__mux2_8
 set pair_inverter sky130_fd_sc_hd__clkinv_16
+set macro_chain_stage 600     ;# um of wire along x and y a stage of a gated macro clock chain at most
 set pair_fanout 6             ;# buffer loads on a node that is inverted with them
 set leaf_size 30              ;# sinks on a leaf buffer before it is halved
 set leaf_reach 250.0          ;# half perimeter of a leaf's sinks before it is halved, um
