@@ -270,7 +270,16 @@ proc free_place {spans x y master} {
     return [lrange $best 0 2]
 }
 
-# A buffer at the free place nearest to the middle between a net's driver and its loads, driving all the loads.
+# A buffer driving all of a net's loads. Behind a driver weaker than the buffer it goes to the free place nearest to
+# the driver, so that the weak cell drives only the buffer's input and the buffer the whole wire. In the thirteenth
+# pass the first round put a buf_8 halfway out behind an a21oi_1 that no stronger cell could replace in place, and
+# the second round put another halfway to that one, so the a21oi_1 still drove half the wire at 1.167 ns
+# (runs/thirteenth-pass.rst). Behind a driver as strong as the buffer, or a buffer of this stage, the wire's own
+# resistance is what is left, and the buffer goes to the free place nearest to the middle between driver and loads.
+proc drive_size {master} {
+    return [expr {[regexp {_([0-9]+)$} [$master getName] -> size] ? $size : 0}]
+}
+
 proc insert_buffer {spans net driver master index} {
     set block [ord::get_db_block]
     lassign [$driver getLocation] dx dy
@@ -296,7 +305,11 @@ proc insert_buffer {spans net driver master index} {
     }
     set lx [expr {$lx / [llength $loads]}]
     set ly [expr {$ly / [llength $loads]}]
-    set place [free_place $spans [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}] $master]
+    if {[string match eco*_buffer_* [$driver getName]] || [drive_size [$driver getMaster]] >= [drive_size $master]} {
+        set place [free_place $spans [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}] $master]
+    } else {
+        set place [free_place $spans $dx $dy $master]
+    }
     if {$place eq ""} {
         return ""
     }
@@ -654,7 +667,7 @@ foreach net [violating_nets] {
     }
     if {!$done} {
         # Nothing fits beside the driver or nothing is strong enough: the driver goes back as it was and a buffer
-        # halfway to the loads takes the far part of the wire.
+        # takes the wire (insert_buffer).
         $driver swapMaster $old
         $driver setLocation {*}$location
         set buffer [insert_buffer $spans $net $driver [[ord::get_db] findMaster $eco_buffer] [incr buffer_count]]
