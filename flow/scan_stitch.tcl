@@ -556,6 +556,34 @@ proc control_tree {net prefix} {
 
 set enable_tree [control_tree $scan_en scan_en]
 
+# OUTPUT PORT BUFFERS
+# An output port whose net also feeds a cell input gets a buffer of its own beside its driver, so that the chip's
+# wire never meets logic inside the block. The stitch above makes such nets of its own wherever a chain passes through
+# a flop that drives a port: in the thirteenth pass cfg_rdata[6]'s flop drove the port, logic and a scan input, with
+# no buffer between (runs/thirteenth-pass.rst). This comes after the stitch, so that it sees every scan load.
+set port_buffers 0
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [loads $net]]} continue
+    set source [driver $net]
+    if {$source eq "NULL"} {
+        error "output port [$bterm getName] has loads but no driver"
+    }
+    set name [plain [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master [string map {[ _ ] _} $name]_port_buffer]
+    set out [odb::dbNet_create $block [string map {[ _ ] _} $name]_port_net]
+    $bterm disconnect
+    $bterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [center $source] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+
 # LEGALIZATION
 set_detail_padding
 detailed_placement
@@ -564,6 +592,7 @@ check_placement -verbose
 
 set report [open $reports/chains.rpt a]
 puts $report [format "scan_en tree %d buffers in %d levels" {*}$enable_tree]
+puts $report [format "%d output port buffers" $port_buffers]
 close $report
 
 write_db $build/4_scan.odb
