@@ -571,13 +571,16 @@ foreach bterm [$block getBTerms] {
     if {$source eq "NULL"} {
         error "output port [$bterm getName] has loads but no driver"
     }
-    set name [plain [$bterm getName]]
-    set buffer [odb::dbInst_create $block $master [string map {[ _ ] _} $name]_port_buffer]
-    set out [odb::dbNet_create $block [string map {[ _ ] _} $name]_port_net]
-    $bterm disconnect
-    $bterm connect $out
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
+    # The port keeps its net, whose name the netlist writes as the port itself, and the driver and loads move.
+    set name [string map {[ _ ] _} [plain [$bterm getName]]]
+    set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+    set feed [odb::dbNet_create $block ${name}_port_feed]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
     lassign [center $source] x y
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
