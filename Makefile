@@ -137,9 +137,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_first.rpt $(BUILD)/5_eco/slack_repaired.rpt
 endif
 
-# FILL, FINAL DATABASE AND NETLIST
+# PIN JOGS, FILL, FINAL DATABASE AND NETLIST
 final: $(BUILD)/6_final.odb
-$(BUILD)/stamp/final: flow/final.tcl flow/settings.tcl $(BUILD)/stamp/eco FORCE
+$(BUILD)/stamp/final: flow/final.tcl flow/pin_jogs.tcl flow/settings.tcl $(BUILD)/stamp/eco FORCE
 	$(call stamp,final)
 $(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_3_eco.odb
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl

@@ -128,11 +128,33 @@ centre. The wire's end reaches 0.03 um into dout0[9], 0.30 um below.
 
 The abstract leaves met4 free for 0.6 um above din0[24], and a way in from
 that side would keep 0.30 um from dout0[9]. The router did not take it in
-either trial, and we did not find why. The two shorts stay listed.
+either trial, and we did not find why.
+
+The final stage now moves such a jog itself (flow/pin_jogs.tcl). Where a
+net's met4 wire ends in its own macro pin through a vertical wire, a
+crosswise jog and a last piece that overlaps an unconnected pin, the jog
+moves onto the end point's line inside the pin and the vertical wire grows
+to meet it, if both keep 0.30 um from every other met4 shape (wires, via
+pads, macro pins and blockages, power grid). On the ECO trial's database it
+moved both jogs from 766.700 to 767.070 um in 32 s:
+
+.. code-block:: text
+
+   net23495 at din0[24] of ct_mem\[0\].u_ct_mem.u_macro, onto dout0[9]: jog moved from 766.700 to 767.070 um
+   net26531 at din0[24] of ct_mem\[1\].u_ct_mem.u_macro, onto dout0[9]: jog moved from 766.700 to 767.070 um
+
+The nearest other met4 shape, a via pad of net23476 on the same vertical
+track, ends 0.33 um above the grown wire. Neither sign-off nor the kit's deck
+was run on that database; the next whole build judges it.
 
 Output port buffers
 -------------------
 
 The scan stage of the chains trial added 3 output port buffers, among them
 cfg_rdata[6]'s, whose flop the stitch had made drive the port, logic and a
-scan input.
+scan input. That version moved the port to a new net, and the netlist writer
+then named the old net after the port: in 4_scan.v the flop drove
+cfg_rdata[6] and an assign drove it again from the buffer. The port now
+keeps its net and the driver and loads move (3ade5fe). On the same
+placement the stage adds 2 buffers, since cfg_awready and cfg_wready share
+one net and one buffer.
