@@ -773,8 +773,8 @@ if {$odd > 0} {
 # in front of each pin by the macro pin step, so it stays on the root net until here. The clk_core
 # trunk covers 590 um a stage in 0.25 ns with clkinv_16. Each gated macro clock pin now gets a chain of its own
 # from its gate's macro buffer: an even number of clkinv_16, the first beside the macro buffer and the last at the
-# pin's face point (macro_face_point), the rest evenly spaced between on the straight line and slid clear of the
-# macros, with at most macro_chain_stage um of wire a stage counted along x and y. The chains join the branches
+# pin's face point (macro_face_point), the rest evenly spaced between, with at most macro_chain_stage um of wire a
+# stage counted along x and y. The chains join the branches
 # after the trees and the inverter pairs, so that the balance measures their pins and pads their last inverters.
 proc macro_face_point {iterm} {
     global macro_halo
@@ -798,6 +798,58 @@ proc macro_face_point {iterm} {
     return [list $x $y]
 }
 
+# The chain follows one of the two L-shaped ways from the hub to the face point, the one that crosses fewer macros,
+# with its inverters evenly spaced along it. On the straight line the point two thirds out lay on ct_mem[1] and
+# slid to its far face beside the last inverter, so the stage before ran 920 um round the macro at 0.61 ns, and the
+# pin came at 3.628 ns after extraction (fourteenth pass, runs/fourteenth-pass.rst).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+            [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    }
+}
+
+proc on_macro {point} {
+    lassign $point x y
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc along_corner {from corner to distance} {
+    set first [distance $from $corner]
+    if {$distance <= $first} {
+        set t [expr {$first > 0 ? $distance / $first : 0}]
+        return [list [expr {[lindex $from 0] + $t * ([lindex $corner 0] - [lindex $from 0])}] \
+            [expr {[lindex $from 1] + $t * ([lindex $corner 1] - [lindex $from 1])}]]
+    }
+    set second [distance $corner $to]
+    set t [expr {$second > 0 ? ($distance - $first) / $second : 0}]
+    return [list [expr {[lindex $corner 0] + $t * ([lindex $to 0] - [lindex $corner 0])}] \
+        [expr {[lindex $corner 1] + $t * ([lindex $to 1] - [lindex $corner 1])}]]
+}
+
+proc chain_corner {from to} {
+    set best ""
+    foreach corner [list [list [lindex $from 0] [lindex $to 1]] [list [lindex $to 0] [lindex $from 1]]] {
+        set length [expr {[distance $from $corner] + [distance $corner $to]}]
+        set blocked 0
+        for {set d 0.0} {$d < $length} {set d [expr {$d + 10.0}]} {
+            incr blocked [on_macro [along_corner $from $corner $to $d]]
+        }
+        if {$best eq "" || $blocked < [lindex $best 1]} {
+            set best [list $corner $blocked]
+        }
+    }
+    return [lindex $best 0]
+}
+
 set chain_branches {}
 set chain_report [open $reports/macro_chains.rpt w]
 dict for {name gate_net} $gated_macros {
@@ -814,17 +866,15 @@ dict for {name gate_net} $gated_macros {
         set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
         set count [expr {int(ceil($length / $macro_chain_stage)) + 1}]
         set count [expr {max(2, $count + $count % 2)}]
+        set corner [chain_corner $from $to]
         set points [list $from]
         for {set i 1} {$i < $count} {incr i} {
-            set t [expr {double($i) / ($count - 1)}]
-            set point [list [expr {[lindex $from 0] + $t * ([lindex $to 0] - [lindex $from 0])}] \
-                [expr {[lindex $from 1] + $t * ([lindex $to 1] - [lindex $from 1])}]]
-            lappend points [expr {$i == $count - 1 ? $to : [clear_of_macros $from $to $point]}]
+            lappend points [expr {$i == $count - 1 ? $to : [along_corner $from $corner $to [expr {$i * $length / ($count - 1)}]]}]
         }
         set prefix [string map {. _ [ _ ] _ \\ ""} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_chain
         buffer_chain $net [list $iterm] $points $prefix $pair_inverter
-        puts $chain_report [format "%-44s %d clkinv from %7.1f %7.1f to %7.1f %7.1f, %5.0f um along x and y" \
-            $prefix $count {*}$from {*}$to $length]
+        puts $chain_report [format "%-44s %d clkinv from %7.1f %7.1f by %7.1f %7.1f to %7.1f %7.1f, %5.0f um along x and y" \
+            $prefix $count {*}$from {*}$corner {*}$to $length]
     }
     lappend branch_nets $net
     dict set clock_of [$net getName] clk_core
