@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst`, `twelfth-pass.rst`, `mutants-release-bench.rst`, `met3-tracks.rst` and `thirteenth-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst`, `twelfth-pass.rst`, `mutants-release-bench.rst`, `met3-tracks.rst`, `thirteenth-pass.rst`, `macro-chains-and-eco-trials.rst` and `fourteenth-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -482,3 +482,35 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 26 (first route), 28 (antenna round), 2 (ECO rounds 1 and 2), 4 (sign-off), 4 (kit deck)
      - 690,850
+   * - rebuild of f5ed157 from a clean clone to the ECO stage, 14 threads (macro-chains-and-eco-trials.rst)
+     - detailed route, stopped at the start of the ECO stage
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 26 (first route), 28 (antenna round), as in the thirteenth pass
+     - not reported
+   * - trial: corner-turn clock chains on the thirteenth pass's placement, outside the flow, 4 and 8 threads (macro-chains-and-eco-trials.rst)
+     - detailed route (with met4 crosswise tracks through the pin centres), stopped in the antenna round
+     - +0.68 (global route estimate)
+     - 0.00
+     - +0.07 (global route estimate)
+     - 0
+     - 24 (first route), din0[24] shorts unchanged
+     - not reported
+   * - trial: ECO stage of 0da6596 on the rebuilt routed database, 6 threads (macro-chains-and-eco-trials.rst)
+     - ECO stage, both rounds; then a reroute of the din0[24] nets under a blockage
+     - +0.971 (ECO extraction)
+     - 0.00
+     - +0.064 (ECO extraction)
+     - 0
+     - 2 (ECO rounds 1 and 2); 4 after the reroute under a blockage
+     - not reported
+   * - fourteenth pass: make signoff of ef518d3 from a clean clone, 14 threads (fourteenth-pass.rst)
+     - sign-off, every stage
+     - +0.997
+     - 0.00
+     - +0.031
+     - 0
+     - 26 (first route), 30 (antenna round), 2 (ECO rounds 1 and 2), 0 after the final stage's jog repair (sign-off), 0 (kit deck)
+     - 685,490
