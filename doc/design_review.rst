@@ -168,12 +168,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
        the root mux is over its budget), and 3.440 ns on the twelfth pass's
        on the kit's maximum RC, once the ungated SRAM root drove one node a
        copy (met there), and 3.772 ns on the thirteenth pass's, at
-       ct_mem[1]'s clk0 behind the Doppler gate (open again; every stage but
-       the root mux is over its own budget), with the insertion split by
-       stage against the budget (runs/fourth-pass.rst,
+       ct_mem[1]'s clk0 behind the Doppler gate, and 3.589 ns on the
+       fourteenth pass's, the same pin at the end of its inverter chain,
+       whose third inverter slid off the macro (open; without that pin
+       3.469 ns; every stage but the root mux is over its own budget), with
+       the insertion split by stage against the budget (runs/fourth-pass.rst,
        runs/clock-insertion.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
        runs/tenth-pass.rst, runs/rc-corners.rst, runs/eleventh-pass.rst,
-       runs/twelfth-pass.rst, runs/thirteenth-pass.rst)
+       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
+       runs/fourteenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -189,10 +192,12 @@ has not yet passed is listed as open in the README and in signoff/pending.
        unpadded, 0.475 ns on the tenth's on the typical RC, after the ECO
        stage padded them, and 0.586 ns on the eleventh's on the kit's
        maximum RC, where clk_core's own skew is 0.586 ns, and 0.433 ns on
-       the twelfth pass's on the maximum RC (met there), and 0.589 ns on the
-       thirteenth pass's (runs/fourth-pass.rst, runs/sixth-pass.rst,
+       the twelfth pass's on the maximum RC (met there), 0.589 ns on the
+       thirteenth pass's and 0.577 ns on the fourteenth pass's, whose latest
+       sink is ct_mem[1]'s clk0 (runs/fourth-pass.rst, runs/sixth-pass.rst,
        runs/eighth-pass.rst, runs/tenth-pass.rst, runs/eleventh-pass.rst,
-       runs/twelfth-pass.rst, runs/thirteenth-pass.rst): open
+       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
+       runs/fourteenth-pass.rst): open
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
