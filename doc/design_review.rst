@@ -106,9 +106,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        in every mode and the scan_en tree is never timed.
      - In shift only scan_mode is held, and scan_en is timed with its shift
        budget.
-     - sign-off timing in shift mode: open until the whole run, the early
-       run on the stitched tree database passes sdc, constrained and
-       exceptions
+     - sign-off timing in shift mode: the early run on the stitched tree
+       database passes sdc, constrained and exceptions, and the fifteenth
+       pass's whole run passes them with slack in both modes
+       (runs/fifteenth-pass.rst)
    * - DR-12
      - minor
      - Clearing and setting run, or a reset of clk_core alone, restarts the
@@ -141,7 +142,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - global-route overflow (runs/routability-trial.rst): every face that
        looks at the core edge has a 35 um strip that carries wires only, so
        no logic stands behind a macro. Global route has no overflow in
-       band 6; open until detailed routing ends clean
+       band 6. Sign-off's routing check, the kit's deck and LVS are clean in
+       the fifteenth pass (runs/fifteenth-pass.rst), after the final stage
+       moves two jogs at the turned macros' din0[24]; the router alone
+       ends at 2 violations there (open)
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
@@ -170,13 +174,14 @@ has not yet passed is listed as open in the README and in signoff/pending.
        copy (met there), and 3.772 ns on the thirteenth pass's, at
        ct_mem[1]'s clk0 behind the Doppler gate, and 3.589 ns on the
        fourteenth pass's, the same pin at the end of its inverter chain,
-       whose third inverter slid off the macro (open; without that pin
-       3.469 ns; every stage but the root mux is over its own budget), with
-       the insertion split by stage against the budget (runs/fourth-pass.rst,
+       whose third inverter slid off the macro, and 3.433 ns on the
+       fifteenth pass's, with the chains along an L-shaped way (met; every
+       stage but the root mux is over its own budget), with the insertion
+       split by stage against the budget (runs/fourth-pass.rst,
        runs/clock-insertion.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
        runs/tenth-pass.rst, runs/rc-corners.rst, runs/eleventh-pass.rst,
        runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
-       runs/fourteenth-pass.rst)
+       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -193,11 +198,12 @@ has not yet passed is listed as open in the README and in signoff/pending.
        stage padded them, and 0.586 ns on the eleventh's on the kit's
        maximum RC, where clk_core's own skew is 0.586 ns, and 0.433 ns on
        the twelfth pass's on the maximum RC (met there), 0.589 ns on the
-       thirteenth pass's and 0.577 ns on the fourteenth pass's, whose latest
-       sink is ct_mem[1]'s clk0 (runs/fourth-pass.rst, runs/sixth-pass.rst,
-       runs/eighth-pass.rst, runs/tenth-pass.rst, runs/eleventh-pass.rst,
-       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
-       runs/fourteenth-pass.rst): open
+       thirteenth pass's, 0.577 ns on the fourteenth pass's, whose latest
+       sink is ct_mem[1]'s clk0, and 0.444 ns on the fifteenth pass's
+       (runs/fourth-pass.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
+       runs/tenth-pass.rst, runs/eleventh-pass.rst, runs/twelfth-pass.rst,
+       runs/thirteenth-pass.rst, runs/fourteenth-pass.rst,
+       runs/fifteenth-pass.rst): met
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against
