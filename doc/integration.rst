@@ -10,10 +10,11 @@ for scan shift. Both name only ports and leaf pins, so they read the same on
 the flat netlist and on the routed layout. The ports and registers are
 described in Limpet-CSP interface.
 
-The pin positions, the clock insertion table, the clock pin loads, the
-models' clock tree paths, the IR drop and the diode count below come from
-the eleventh pass (036b504, the release build) and its hand-off views, made
-with ``make views`` from that build's final database. The other positions
+The clock insertion table below comes from the fifteenth pass (77b0830)
+and its hand-off views, made with ``make views`` from that build's final
+database. The pin positions, the clock pin loads, the models' clock tree
+paths, the IR drop and the diode count come from the eleventh pass
+(036b504, the release build) and its views. The other positions
 and delays come from the third pass (8276a9d) and were not refreshed. A
 later build moves them, and its own views replace these figures.
 
@@ -209,39 +210,39 @@ input.
    * - clk_core
      - func
      - 8,100
-     - 3.005 / 3.189 / 3.591 ns
-     - 1.133 / 1.189 / 1.371 ns
+     - 3.055 / 3.176 / 3.433 ns
+     - 1.128 / 1.171 / 1.292 ns
    * - clk_cfg
      - func
      - 825
-     - 3.329 / 3.437 / 3.565 ns
-     - 1.239 / 1.286 / 1.330 ns
+     - 3.391 / 3.497 / 3.633 ns
+     - 1.256 / 1.295 / 1.341 ns
    * - clk_host
      - func
      - 87
-     - 3.521 / 3.629 / 3.717 ns
-     - 1.293 / 1.335 / 1.363 ns
+     - 3.551 / 3.645 / 3.752 ns
+     - 1.300 / 1.335 / 1.371 ns
    * - scan_clk
      - shift
      - 9,012
-     - 3.878 / 4.061 / 4.464 ns
-     - 1.428 / 1.485 / 1.666 ns
+     - 3.948 / 4.126 / 4.391 ns
+     - 1.459 / 1.503 / 1.625 ns
 
-These figures come from the eleventh pass (runs/eleventh-pass.rst,
-036b504), on the maximum RC at ss and the minimum at ff. The
+These figures come from the fifteenth pass (runs/fifteenth-pass.rst,
+77b0830), on the maximum RC at ss and the minimum at ff. The
 neighbours' trees must match the mean column of their own clock. Port
 budgets count from the mean clock arrival at the block's registers, so a
 neighbour whose registers see the clock at the same time sees the budgets
 below unchanged, and any difference comes off one side of every path
-across the boundary. In the eleventh pass clk_host's tree comes 0.44 ns
+across the boundary. In the fifteenth pass clk_host's tree comes 0.47 ns
 after clk_core's on average at ss, since the balance pads every branch
-towards the latest clk_core sink. clk_core's maximum at ss is 3.591 ns,
-0.091 ns over the 3.5 ns limit. Skew is 0.586 ns in clk_core at ss (limit
-0.6 ns), 0.237 and 0.196 ns in clk_cfg and clk_host, and 0.586 ns in
-scan_clk in shift, over its 0.5 ns limit, and the five gate outputs lie
-within 0.177 ns of one another at ss.
+towards the latest clk_core sink. clk_core's maximum at ss is 3.433 ns,
+within the 3.5 ns limit. Skew is 0.379 ns in clk_core at ss (limit
+0.6 ns), 0.242 and 0.201 ns in clk_cfg and clk_host, and 0.444 ns in
+scan_clk in shift (limit 0.5 ns), and the five gate outputs lie within
+0.191 ns of one another at ss.
 
-The clock pins' nets at ss on the views' SPEF: clk_core drives 0.044 pF,
+The clock pins' nets at ss on the eleventh pass's views' SPEF: clk_core drives 0.044 pF,
 its first trunk inverter 20 um from the pin (0.139 ns of slew there behind
 the SDC's clkbuf_8); clk_cfg 0.101 pF to its first trunk buffer; clk_host
 0.097 pF to a clock buffer that the ECO stage put 487 um from the pin; and

@@ -450,7 +450,9 @@ the west and east ends of the middle band, behind the Doppler gate. They get
 no tree. A buffer beside the gate drives one chain of four clkinv_16 to each
 pin, with at most 600 um of wire a stage, since a tree with two loads a node
 took 0.5 ns a level over that distance and made these pins the latest sinks
-of clk_core.
+of clk_core. Each chain runs down or up from the hub to the line of its
+pin's face point and then along it, the L-shaped way that crosses no macro,
+with its inverters evenly spaced.
 
 Size
 ----
