@@ -98,6 +98,7 @@ module limpet #(
 
     limpet_cfg #(.LAGS(LAGS)) u_cfg (
         .clk(clk_cfg_root),
+        .rst_n(cfg_rst_n),
         .rst_sync_n(cfg_rst_sync_n),
         .awaddr(cfg_awaddr),
         .awvalid(cfg_awvalid),

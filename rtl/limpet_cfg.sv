@@ -3,7 +3,8 @@ module limpet_cfg #(
     parameter int LAGS = 16
 ) (
     input  logic         clk,
-    input  logic         rst_sync_n,
+    input  logic         rst_n,           // asserted at the pin
+    input  logic         rst_sync_n,      // asserted on a clock edge
 
     input  logic [11:0]  awaddr,
     input  logic         awvalid,
@@ -100,13 +101,14 @@ module limpet_cfg #(
     logic read_valid;
     logic read_error;
 
-    // Gate the handshakes with the reset itself, because the flops clear only on the edge after it falls.
-    assign awready = write_ready & rst_sync_n;
-    assign wready = write_ready & rst_sync_n;
-    assign bvalid = response_valid & rst_sync_n;
+    // Gate the handshakes with the asynchronous reset, which is low from the moment the pin falls until the release
+    // edge, because the flops clear only on an edge after it falls.
+    assign awready = write_ready & rst_n;
+    assign wready = write_ready & rst_n;
+    assign bvalid = response_valid & rst_n;
     assign bresp = response_error ? RESP_SLVERR : RESP_OKAY;
-    assign arready = read_ready & rst_sync_n;
-    assign rvalid = read_valid & rst_sync_n;
+    assign arready = read_ready & rst_n;
+    assign rvalid = read_valid & rst_n;
     assign rresp = read_error ? RESP_SLVERR : RESP_OKAY;
 
     // WRITE CHECK

@@ -20,7 +20,7 @@ module limpet_out_fifo (
 );
 
     localparam logic [1:0] CORE_WAIT = 2'd0;     // wait for the host side to show closed
-    localparam logic [1:0] CORE_READY = 2'd1;    // wait for the host side to open
+    localparam logic [1:0] CORE_READY = 2'd1;    // one more cycle, for the cleared read pointer
     localparam logic [1:0] CORE_OPEN = 2'd2;
 
     localparam logic [1:0] HOST_CLOSED = 2'd0;
@@ -98,17 +98,18 @@ module limpet_out_fifo (
             write_open <= 1'b0;
         end else begin
             case (core_state)
+                // The host side clears its read pointer as it closes, so once the closed flag is seen the FIFO is empty
+                // and the core side may write while the host side still finishes the word on offer. The pointer
+                // comes through one stage more than the flag, so writes open one cycle after the flag is seen.
                 CORE_WAIT: begin
                     if (host_closed_seen) begin
                         core_state <= CORE_READY;
-                        core_ready <= 1'b1;
                     end
                 end
                 CORE_READY: begin
-                    if (!host_closed_seen) begin
-                        core_state <= CORE_OPEN;
-                        write_open <= 1'b1;
-                    end
+                    core_state <= CORE_OPEN;
+                    core_ready <= 1'b1;
+                    write_open <= 1'b1;
                 end
                 default: begin
                 end
@@ -274,11 +275,14 @@ module limpet_out_fifo (
                     end
                     if (!core_up) begin
                         host_state <= HOST_DRAIN;
+                        host_closed <= 1'b1;
+                        read_pointer <= 6'd0;
+                        read_gray <= 6'd0;
                     end
                 end
                 default: begin
                     // Finish the offered word, then close an open record with
-                    // an own trailer before clearing the read pointer.
+                    // an own trailer. The drain reads no FIFO entry.
                     if (!res_valid || take) begin
                         if (open_next) begin
                             res_valid <= 1'b1;
@@ -286,9 +290,6 @@ module limpet_out_fifo (
                         end else begin
                             res_valid <= 1'b0;
                             host_state <= HOST_CLOSED;
-                            host_closed <= 1'b1;
-                            read_pointer <= 6'd0;
-                            read_gray <= 6'd0;
                         end
                     end
                 end

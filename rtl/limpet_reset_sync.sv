@@ -22,12 +22,13 @@ module limpet_reset_sync (
     end
 
     // SYNCHRONOUS ASSERTION
-    logic sync_first;
+    // The second stage of the asynchronous chain without its clear: it takes the cleared first stage on the first
+    // edge after the pin falls, so a pulse that holds no edge still resets the domain for one cycle, and it is
+    // released with async_second on the second edge after the pin rises.
     logic sync_second;
 
     always_ff @(posedge clk) begin
-        sync_first <= rst_in_n;
-        sync_second <= sync_first;
+        sync_second <= async_first;
     end
 
     // SCAN BYPASS

@@ -181,6 +181,20 @@ module limpet_seq #(
         end
     end
 
+    // The correlation dwell counts as busy only until the correlator's own busy is up, so that busy can fall once
+    // the last record is written even when the correlation ends well inside the dwell.
+    logic corr_started;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corr_started <= 1'b0;
+        end else if (abort || dwell_end) begin
+            corr_started <= 1'b0;
+        end else if (corr_busy) begin
+            corr_started <= 1'b1;
+        end
+    end
+
     // REGION CLOCK ENABLES
     // The averager window opens one cycle before the first sample of a summed sequence, and its busy covers the
     // write tail. The correlator gets cycles 2 and 3 so that its own busy is up before the schedule lets go.
@@ -238,7 +252,7 @@ module limpet_seq #(
     assign flag_set = {host_reset_event, unfilled_event, abort, lost_word_event | lost_record_event, sample_lost};
 
     assign sweep_complete = dwell_end & avg_run & last_link & ~abort;
-    assign busy_next = avg_run | corr_run | avg_busy | corr_busy | cal_busy | dop_busy | out_busy | flush | abort;
+    assign busy_next = avg_run | (corr_run & ~corr_started) | avg_busy | corr_busy | cal_busy | dop_busy | out_busy | flush | abort;
 
     always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
