@@ -181,7 +181,12 @@ released through ``limpet_reset_sync`` on the second rising edge of its
 clock. Flops whose outputs cross between clk_cfg and clk_core (every
 configuration register, and busy, the STATUS flags and the counters in the
 sequencer) take a second output of the synchronizer whose assertion is also
-on a clock edge, so these flops only change on a timed edge. The reset
+on a clock edge, so these flops only change on a timed edge. That output is
+the second stage of the asynchronous chain without its clear. It falls on the
+first edge after the pin falls and rises with the other on the second edge
+after the pin rises, so a pulse too short for any edge to see still resets
+the domain for one cycle. The AXI handshake outputs are gated with the
+asynchronous output, so they fall with the pin. The reset
 synchronizers are bypassed while scan_mode is 1. The outcome of each reset
 alone is given in Limpet-CSP interface. The order used at the result FIFO
 when one side is reset (stop the other side, drain, clear, release, allow)
@@ -381,19 +386,22 @@ Result FIFO reset crossings
 ---------------------------
 
 Each side of the result FIFO closes at once when its own reset is asserted
-and tells the other side through synchronizers on an ungated clock. The
-closed flag takes four stages and the Gray pointers three, so a side always
-sees the other closed no later than any pointer change that the reset causes.
+and tells the other side through synchronizers on an ungated clock. The core
+side sees the closed flag after two stages and opens its writes two cycles
+later, while the read pointer reaches its space check in three, so it never
+writes against a pointer from before the reset.
 
 - On a host reset a flop pair on the ungated clk_core, reset by the host
   reset, closes the core side and clears its pointers. The core side drops
-  the rest of any open record, counts each dropped data word, and waits for
-  the host side to report itself closed and then open again before it writes.
+  the rest of any open record, counts each dropped data word, and opens its
+  writes once it sees the host side closed.
 - On a core reset a flop pair on clk_host closes the host side's reads. The
-  host side lets its offered word go, closes an open record with its own
-  trailer (kind from the header it passed, aborted and lost, the count of
-  data words it sent), clears its read pointer and waits until the core side
-  is out of reset and ready before it reads again.
+  host side clears its read pointer and shows itself closed, lets its offered
+  word go, and closes an open record with its own trailer (kind from the
+  header it passed, aborted and lost, the count of data words it sent). The
+  drain reads no FIFO entry, so the core side may already write the next
+  record. The host side reads again once the core side is out of reset and
+  open.
 - The host side cannot know a link's damaged flag, so its own trailer carries
   damaged = 0.
 
