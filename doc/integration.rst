@@ -300,16 +300,17 @@ Clocks and resets and Dwell schedule and the switch selects:
        open record is closed by a trailer flagged aborted and lost, and the
        port then stays idle until both sides are out of reset.
    * - rst_cfg_n
-     - cfg_awready, cfg_wready and cfg_arready are 0 while clk_cfg is in
-       reset, and every configuration register returns to its reset value.
+     - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid fall
+       with the pin and are 0 while clk_cfg is in reset, and every configuration register returns to its reset value.
        An AXI access may start in the first clk_cfg cycle after rst_cfg_n
        rises and is answered after the release edge. A running sweep is
        aborted and STATUS.aborted is set.
    * - rst_host_n
      - res_valid falls at once and stays 0 until both the clk_host and the
-       clk_core sides are out of reset. Words waiting for the host are lost
-       and counted in LOSS, STATUS.host_reset is set, and the next record
-       sent is a whole one, header first. res_ready may be high in any cycle,
+       clk_core sides are out of reset. The data words that the clk_core
+       side drops from its open record are counted in LOSS.words, and words
+       already in the FIFO or on offer are lost uncounted. STATUS.host_reset
+       is set, and the next record sent is a whole one, header first. res_ready may be high in any cycle,
        and nothing is taken until res_valid rises.
 
 - In func the reset pins carry no input delay. Each is bounded by

@@ -173,11 +173,12 @@ outcomes below.
        lost flags and res_last follows. The port then stays idle until both
        sides are out of reset. The configuration registers keep their
        values, and an AXI access during the reset is answered, with busy
-       read as 0.
+       read as 0. If run is still 1, a new sweep, numbered 0, starts in
+       dwell 1.
    * - rst_cfg_n
      - Every configuration register returns to its reset value and the AXI
-       port accepts nothing while the reset lasts. If a sweep is running, it
-       is aborted: averaging stops at once, a record that has started is
+       port accepts nothing while the reset lasts. A sweep counts as running
+       while STATUS.busy is 1. If a sweep is running, it is aborted: averaging stops at once, a record that has started is
        closed at once by a trailer with the aborted flag, records not yet
        started are not sent, a partly filled Doppler frame is discarded and
        busy falls once the output region is empty. STATUS.aborted is set.
@@ -185,11 +186,15 @@ outcomes below.
      - The result port drops res_valid at once and stays idle until both
        sides are out of reset. Every word that was waiting for the host is
        lost, and so is the rest of any record that was open on the clk_core
-       side. The next record sent is a whole one, header first. Lost words
-       are counted in LOSS and STATUS.host_reset is set.
+       side. The next record sent is a whole one, header first. The data
+       words that the clk_core side drops from its open record are counted
+       in LOSS.words, and words already in the FIFO or on offer are lost
+       uncounted. STATUS.host_reset is set. A host reset that begins while
+       clk_core is in reset sets no flag.
 
 No port accepts a transfer while the logic behind it is in reset: cfg_awready,
-cfg_wready and cfg_arready are 0 while clk_cfg is in reset, res_valid is 0
+cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid fall with rst_cfg_n and
+are 0 while clk_cfg is in reset, res_valid is 0
 while clk_host is in reset, and ADC samples are ignored while clk_core is in
 reset. After rst_core_n rises, ADC samples are taken from the capture edge
 that the dwell schedule below defines. An AXI access may start in the first
@@ -214,16 +219,18 @@ the cyclic prefixes of sequences A and B and are discarded. Periods 1 to 16
 
 A sweep starts at the next dwell boundary after CONTROL.run is set while the
 block is not busy, and steps through links 0 to SETUP.links - 1, one dwell
-each, repeating while run stays set. When run is cleared, the link in its
+each, repeating while run stays set. A write of run, setting or clearing it,
+counts at a dwell boundary when its handshake is at least one clk_core edge
+before the edge that starts the dwell. When run is cleared, the link in its
 dwell is finished and no further link starts. sw_sel holds the value of the
 link in the current dwell and keeps its last value between sweeps. It is 0
-after reset.
+after rst_core_n, and rst_cfg_n leaves it unchanged.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned addresses. Fields not listed read
-as 0 and ignore writes.
+Registers are 32 bits wide at word-aligned addresses. An address whose bits
+[1:0] are not 00 is unmapped. Fields not listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +245,8 @@ as 0 and ignore writes.
      - CONTROL
      - [0] run
      - RW
-     - start sweeps while 1; clear to end them after the current link
+     - start sweeps while 1; clear to end them after the current link. A
+       write of 1 while run is 1 changes nothing
    * - 0x004
      - STATUS
      - [0] busy
@@ -283,7 +291,8 @@ as 0 and ignore writes.
      - SWEEPS
      - [15:0] count
      - RO
-     - sweeps completed since run was last set, modulo 65536
+     - sweeps completed since run was last set, modulo 65536. It returns to
+       0 when the first sweep after run is set starts
    * - 0x010
      - SETUP
      - [4:0] links
@@ -352,10 +361,12 @@ word. Only the trailer carries res_last. Records never interleave.
      - fields
    * - link header
      - [31:28] 0x1, [27:24] link, [23:16] sw_sel of the link, [15:0] sweep
-       number since run was set, modulo 65536
+       number since run was set, modulo 65536. The first sweep after run is
+       set is number 0
    * - cell header
      - [31:28] 0x2, [23:16] cell (0 to 31), [15:0] frame number since run
-       was set, modulo 65536
+       was set, modulo 65536. The frame of the first sweep after run is set
+       is number 0
    * - data
      - [31:16] Q, [15:0] I, two's complement; lags 0 to 255 of a link
        record, bins 0 to 15 of a cell record
@@ -368,7 +379,8 @@ A link record holds the calibrated impulse response of one link, 256 words in
 lag order. It leaves while the link's calibration runs, one data word in
 every 64/LAGS cycles. A cell record holds the 16-point Doppler spectrum of one
 cell over one frame of 16 sweeps. Cell records leave in the gaps between link
-records, at most three in a gap, in cell order.
+records, at most three in a gap, in cell order. With no link record to
+follow, at most three cell records leave in each dwell.
 
 Flags:
 
@@ -382,7 +394,9 @@ Flags:
 Result FIFO and back-pressure
 -----------------------------
 
-The result FIFO holds 32 words. The host may hold res_ready low for any time.
+The result FIFO holds 32 words. The word on offer is held in the port's
+output register, apart from the 32 entries. The host may hold res_ready low
+for any time.
 A record is started only when two entries are free, one for its header and
 one kept for its trailer. If fewer are free, the whole record is dropped and
 LOSS.records counts it. A data word that finds fewer than two free entries is
