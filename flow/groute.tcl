@@ -71,8 +71,10 @@ if {[sta::worst_slack -min] < $hold_margin_route} {
 }
 
 # ANTENNAS
-# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too.
-repair_antennas -iterations 5 -ratio_margin $antenna_margin
+# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too. Three passes,
+# because in the build of 5d97b63 the fourth and fifth passes raised the nets over the ratio from 14 to 32 and the
+# route after the fifth had not ended in 40 minutes. The detailed-route stage has its own antenna round.
+repair_antennas -iterations 3 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
