@@ -234,6 +234,11 @@ signoff: gds $(VIEW_FILES)
 		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_MODE=$$mode SPEF_SS=$(VIEWS)/limpet_ss.spef SPEF_FF=$(VIEWS)/limpet_ff.spef \
 			$(OPENROAD) -log $(BUILD)/clock_report_$$mode.log flow/clock_report.tcl || status=1; \
 	done; \
+	for mode in func shift; do \
+		SLEW_DB=$(BUILD)/6_final.odb SLEW_MODE=$$mode SLEW_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+			SLEW_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+			$(OPENROAD) -log $(BUILD)/macro_slew_$$mode.log tests/macro_slew/check.tcl || status=1; \
+	done; \
 	UTILIZATION_DB=$(BUILD)/6_final.odb NETLIST=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/utilization.log \
 		tests/utilization/check.tcl || status=1; \
 	exit $$status
@@ -256,6 +261,7 @@ ci:
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/gating/run.sh || status=1; \
 	bash tests/schedule/run.sh || status=1; \
+	bash tests/lags32/run.sh || status=1; \
 	wait $$place || { echo "FAIL: flow to global placement"; status=1; }; \
 	cat $(BUILD)/ci-place.log; \
 	exit $$status

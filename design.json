@@ -81,7 +81,11 @@
       "+test=reset_host",
       "+test=cells",
       "+test=partial",
-      "+test=damaged"
+      "+test=damaged",
+      "+test=reset_axi",
+      "+test=pulse_cfg",
+      "+test=pulse_core",
+      "+test=reset_core_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,7 +12,14 @@ module limpet_tb;
     localparam logic [11:0] LINK = 12'h100;
     localparam logic [11:0] CELL = 12'h200;
     localparam logic [11:0] COEF = 12'h300;
-    localparam logic [31:0] ID_VALUE = 32'h4C43_1001;   // LAGS = 16
+
+    // The netlists carry no parameter, so LAGS is passed to the block only in a bench built with BENCH_LAGS.
+`ifdef BENCH_LAGS
+    localparam int LAGS = `BENCH_LAGS;
+`else
+    localparam int LAGS = 16;
+`endif
+    localparam logic [31:0] ID_VALUE = {16'h4C43, 8'(LAGS), 8'h01};
 
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -33,6 +40,7 @@ module limpet_tb;
     localparam int RECORD_DEPTH = 256;
     localparam int SETUP_DEPTH = 64;
     localparam int RUNS = 4;
+    localparam int RESULT_DEPTH = 32;
 
     // record outcomes
     localparam int NOT_SEEN = 0;
@@ -89,7 +97,11 @@ module limpet_tb;
     logic [7:0]  scan_in = 8'h0;
     logic [7:0]  scan_out;
 
+`ifdef BENCH_LAGS
+    limpet #(.LAGS(LAGS)) dut (
+`else
     limpet dut (
+`endif
         .clk_core(clk_core),
         .rst_core_n(rst_core_n),
         .adc_data(adc_data),
@@ -360,7 +372,8 @@ module limpet_tb;
     // core_edge counts rising edges of clk_core from edge E, the first at which rst_core_n is high.
     int core_edge = -1;
 
-    always @(posedge clk_core)
+    // The count also restarts on a pulse of rst_core_n that no edge sees, which resets the block for one cycle.
+    always @(posedge clk_core or negedge rst_core_n)
         core_edge <= rst_core_n ? core_edge + 1 : -1;
 
     function automatic int dwell_now();
@@ -1599,6 +1612,338 @@ module limpet_tb;
         pass();
     endtask
 
+    // Holds rst_cfg_n low from now for the given clk_cfg edges and releases it at a drive point. From 2 ns after the
+    // pin fell until the release edge, the five handshake outputs are sampled every nanosecond.
+    task automatic hold_cfg_reset(input int edges, input string phase);
+        real fall_ns;
+        int release_edge;
+
+        rst_cfg_n = 1'b0;
+        fall_ns = $realtime;
+        release_edge = 0;
+        fork
+            begin
+                repeat (edges) cfg_next();
+                rst_cfg_n = 1'b1;
+                release_edge = cfg_edges + 2;
+            end
+            begin
+                #2;
+                while (release_edge == 0 || cfg_edges < release_edge) begin
+                    if ({cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid} !== 5'b0)
+                        fail($sformatf("%s: awready %b wready %b bvalid %b arready %b rvalid %b %0.1f ns after rst_cfg_n fell",
+                                       phase, cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid,
+                                       $realtime - fall_ns));
+                    #1;
+                end
+            end
+        join
+        cfg_next();
+    endtask
+
+    task automatic test_reset_axi();
+        logic address_ready;
+        logic read_ready;
+        int waited;
+
+        write_ok(SETUP, 32'h0000_0A03);
+        write_ok(COEF, 32'h1234_5678);
+
+        // a write and a read handshaken on one edge, both responses held by the master
+        cfg_awaddr = LINK;
+        cfg_wdata = 32'h0000_005A;
+        cfg_wstrb = 4'hF;
+        cfg_awvalid = 1'b1;
+        cfg_wvalid = 1'b1;
+        cfg_araddr = ID;
+        cfg_arvalid = 1'b1;
+        waited = 0;
+        while (cfg_awvalid || cfg_arvalid) begin
+            #(core_period);
+            address_ready = cfg_awready;
+            read_ready = cfg_arready;
+            cfg_next();
+            if (address_ready === 1'b1) begin
+                cfg_awvalid = 1'b0;
+                cfg_wvalid = 1'b0;
+            end
+            if (read_ready === 1'b1)
+                cfg_arvalid = 1'b0;
+            waited++;
+            if (waited > 8)
+                fail("write and read before the reset never accepted");
+        end
+        cfg_next();
+        if (cfg_bvalid !== 1'b1 || cfg_rvalid !== 1'b1)
+            fail($sformatf("responses not held before the reset: bvalid %b rvalid %b", cfg_bvalid, cfg_rvalid));
+
+        // rst_cfg_n falls between the first and second edges after the handshake
+        #4.1;
+        hold_cfg_reset(5, "responses held");
+        shadow_reset();
+        check_config();
+
+        // a write and a read on offer, their readies up as the pin falls
+        cfg_awaddr = SETUP;
+        cfg_wdata = 32'h0000_0A03;
+        cfg_awvalid = 1'b1;
+        cfg_wvalid = 1'b1;
+        cfg_araddr = STATUS;
+        cfg_arvalid = 1'b1;
+        @(posedge clk_cfg);
+        #2.3;
+        if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1 || cfg_arready !== 1'b1)
+            fail($sformatf("requests before the reset not answered: awready %b wready %b arready %b", cfg_awready,
+                           cfg_wready, cfg_arready));
+
+        // An AXI master drops its requests while the interface is in reset.
+        #1.0;
+        fork
+            hold_cfg_reset(5, "requests on offer");
+            begin
+                @(negedge clk_core);
+                cfg_awvalid = 1'b0;
+                cfg_wvalid = 1'b0;
+                cfg_arvalid = 1'b0;
+            end
+        join
+        check_config();
+        status_expect(32'h3F, 32'h0);
+        pass();
+    endtask
+
+    // Each pulse starts 3.2 ns after a rising edge of clk_cfg, so even the longer one ends before the next edge of
+    // clk_core. None is shorter than 2.5 ns, because the kit's flop models take a unit delay of 1 ns to clear.
+    task automatic test_pulse_cfg();
+        real widths [2] = '{2.5, 8.5};
+        logic [31:0] data;
+
+        foreach (widths[pulse]) begin
+            write_ok(SETUP, 32'h0000_0A03);
+            write_ok(LINK, 32'h0000_005A);
+            write_ok(CELL + 12'h8, 32'h0000_0321);
+            write_ok(COEF, 32'h1234_5678);
+            check_config();
+
+            @(posedge clk_cfg);
+            #3.2 rst_cfg_n = 1'b0;
+            #(widths[pulse]) rst_cfg_n = 1'b1;
+            shadow_reset();
+            cfg_next();
+
+            // every register back at its reset value
+            read_register(SETUP, data);
+            if (data !== 32'h0000_0001)
+                fail($sformatf("SETUP %h after a %0.1f ns pulse of rst_cfg_n, reset value 00000001", data, widths[pulse]));
+            read_register(LINK, data);
+            if (data !== 32'h0)
+                fail($sformatf("LINK[0] %h after a %0.1f ns pulse of rst_cfg_n, reset value 0", data, widths[pulse]));
+            read_register(COEF, data);
+            if (data !== 32'h0)
+                fail($sformatf("COEF[0] %h after a %0.1f ns pulse of rst_cfg_n, reset value 0", data, widths[pulse]));
+            check_config();
+        end
+        status_expect(32'h3F, 32'h0);
+        pass();
+    endtask
+
+    task automatic test_pulse_core();
+        logic [31:0] data;
+
+        // a sweep that leaves LOSS, SWEEPS and the damaged and lost flags set
+        plan_run(0, 0, 4);
+        apply_setup(0, 0);
+        allow_loss = 1'b1;
+        fork
+            run_whole(0);
+            begin
+                wait_link_words(1, 40);
+                host_stall = 1'b1;
+                wait_host(250);
+                host_stall = 1'b0;
+            end
+        join
+        finish_records();
+        allow_loss = 1'b0;
+        if (record_state[0][1] != CUT)
+            fail($sformatf("link record 1 not cut by the stall (state %0d)", record_state[0][1]));
+        status_expect(32'h3F, (32'h1 << DAMAGED) | (32'h1 << LOST));
+        read_register(LOSS, data);
+        if (data[15:0] == 16'd0)
+            fail($sformatf("LOSS %h after the stall", data));
+        read_expect(SWEEPS, 32'd2);
+
+        // a pulse that no edge of clk_core sees
+        @(posedge clk_core);
+        #3.3 rst_core_n = 1'b0;
+        #2.6 rst_core_n = 1'b1;
+        cfg_next();
+
+        read_register(STATUS, data);
+        if (data[5:1] !== 5'b0)
+            fail($sformatf("STATUS %h after a 2.6 ns pulse of rst_core_n, flags not cleared", data));
+        read_register(LOSS, data);
+        if (data !== 32'h0)
+            fail($sformatf("LOSS %h after a 2.6 ns pulse of rst_core_n, not cleared", data));
+        read_register(SWEEPS, data);
+        if (data !== 32'h0)
+            fail($sformatf("SWEEPS %h after a 2.6 ns pulse of rst_core_n, not cleared", data));
+
+        // the dwell count restarted, so a run set now sweeps from dwell 1
+        plan_run(0, 0, 4);
+        sweep_adc_base = plan_adc_base[1];
+        sweep_dwells = plan_dwells[1];
+        sweep_links = int'(shadow_setup[4:0]);
+        sweep_expect_dwell = 1;
+        sweep_armed = 1'b1;
+        write_ok(CONTROL, 32'h1);
+        stop_run(500);
+        wait_idle(6);
+        finish_records();
+        status_expect(32'h3F, 32'h1 << DAMAGED);
+        read_expect(LOSS, 32'h0);
+        read_expect(SWEEPS, 32'd2);
+        pass();
+    endtask
+
+    task automatic test_reset_core_stall();
+        logic [31:0] loss;
+        int first;
+        int sent;
+
+        plan_run(0, 0, 4);
+        plan_run(0, 0, 4);
+        apply_setup(0, 0);
+        start_run(0);
+        allow_loss = 1'b1;
+        allow_abort = 1'b1;
+
+        // a data word on offer to a stalled host as clk_core resets for five cycles
+        wait_link_words(1, 100);
+        host_stall = 1'b1;
+        wait_host(3);
+        #3.3;
+        if (res_valid !== 1'b1 || res_last !== 1'b0)
+            fail($sformatf("no data word offered during the stall (res_valid %b, res_last %b)", res_valid, res_last));
+        rst_core_n = 1'b0;
+        sweep_active = 1'b0;
+        sweep_armed = 1'b0;
+        abandon_from(1);
+        cut_limit = 1;
+        repeat (5) @(negedge clk_core);
+        #2.9 rst_core_n = 1'b1;
+
+        // Run stays set, so a new sweep numbered 0 starts in dwell 1 and its first record is due at cycle 113 of dwell 2.
+        sweep_adc_base = plan_adc_base[1];
+        sweep_dwells = plan_dwells[1];
+        sweep_links = int'(shadow_setup[4:0]);
+        sweep_expect_dwell = 1;
+        sweep_armed = 1'b1;
+        wait_core(2, 413);
+        host_stall = 1'b0;
+
+        // the offered word, the host side's trailer, then the new sweep
+        wait_host(30);
+        if (record_state[0][1] != CUT || !record_trailer[0][1][17] || !record_trailer[0][1][18])
+            fail($sformatf("open link record not closed by an aborted and lost trailer (state %0d, trailer %h)",
+                           record_state[0][1], record_trailer[0][1]));
+        allow_abort = 1'b0;
+        stop_run(500);
+        wait_idle(6);
+        finish_records();
+        if (record_state[0][2] != ABANDONED || record_state[0][3] != ABANDONED)
+            fail("records of the reset sweep arrived after the reset");
+
+        // the first record of the new sweep is cut, not dropped
+        first = plan_link_first[1];
+        read_register(LOSS, loss);
+        if (record_state[0][first] != CUT)
+            fail($sformatf("first record of the sweep after the clk_core reset %s (state %0d), LOSS %h",
+                           record_state[0][first] == DROPPED ? "dropped whole" : "not cut", record_state[0][first], loss));
+        sent = record_received[0][first];
+        if (sent != RESULT_DEPTH - 2)
+            fail($sformatf("first record after the clk_core reset sent %0d data words, %0d fit while the host stalled",
+                           sent, RESULT_DEPTH - 2));
+        for (int position = first + 1; position < first + 4; position++)
+            if (record_state[0][position] != WHOLE)
+                fail($sformatf("link record %0d after the clk_core reset not whole (state %0d)", position, record_state[0][position]));
+        if (loss[31:16] != 16'd0 || loss[15:0] != 16'(256 - sent))
+            fail($sformatf("LOSS %h, expected %0d words and no record", loss, 256 - sent));
+        status_expect(32'h3F, 32'h1 << LOST);
+        pass();
+    endtask
+
+    // Built with BENCH_LAGS=32 only. The case records hold at any LAGS, because the correlation and the FIR are exact.
+    task automatic test_busy_fall();
+        int dwell;
+        int position;
+        int trailer_edge;
+        int waited;
+
+        if (LAGS != 32)
+            fail($sformatf("busy_fall needs the bench built with BENCH_LAGS=32, not LAGS = %0d", LAGS));
+
+        // run cleared in dwell k, the dwell of the only link
+        plan_run(0, 0, 3);
+        apply_setup(0, 0);
+        start_run(0);
+        stop_run(500);
+        dwell = sweep_first_dwell + sweep_dwells - 1;
+        position = plan_link_first[0] + sweep_dwells - 1;
+
+        // its record leaves in dwell k + 1
+        waited = 0;
+        while (record_state[0][position] == NOT_SEEN) begin
+            @(posedge clk_core);
+            waited++;
+            if (waited > 2 * DWELL)
+                fail("last link record of the sweep never arrived");
+        end
+        trailer_edge = core_edge;
+        if (dwell_now() != dwell + 1)
+            fail($sformatf("last link record ended at cycle %0d of dwell %0d, its link was averaged in dwell %0d",
+                           cycle_now(), dwell_now(), dwell));
+
+        // busy falls once that record is in the FIFO, long before the dwell ends
+        wait_idle(1);
+        $display("busy_fall: trailer taken at cycle %0d of dwell k + 1, busy read 0 by cycle %0d of dwell k + %0d",
+                 (trailer_edge - 1) % DWELL, (busy_after_edge - 1) % DWELL, (busy_after_edge - 1) / DWELL - dwell);
+        if (busy_after_edge - trailer_edge > 2 * PERIOD)
+            fail($sformatf("STATUS.busy read 1 until cycle %0d of dwell k + %0d, the last record's trailer was taken at cycle %0d of dwell k + 1",
+                           (busy_before_edge - 1) % DWELL, (busy_before_edge - 1) / DWELL - dwell, (trailer_edge - 1) % DWELL));
+        finish_records();
+
+        // run cleared and set again in dwell k, so the new sweep starts at the boundary of dwell k + 2
+        plan_run(0, 0, 3);
+        plan_run(0, 0, 2);
+        start_run(1);
+        wait_sweep_start();
+        dwell = sweep_first_dwell + sweep_dwells - 1;
+        wait_core(dwell, 517);
+        write_ok(CONTROL, 32'h0);
+        wait_core(dwell, 741);
+        write_ok(CONTROL, 32'h1);
+        wait_core(dwell + 1, 8);
+        sweep_adc_base = plan_adc_base[2];
+        sweep_dwells = plan_dwells[2];
+        sweep_links = int'(shadow_setup[4:0]);
+        sweep_expect_dwell = dwell + 2;
+        sweep_armed = 1'b1;
+
+        // One link repeats the select, so the start shows only in the timing of the new sweep's first record.
+        stop_run(500);
+        wait_core(dwell + 3, 1000);
+        position = plan_link_first[2];
+        if (record_state[0][position] != WHOLE)
+            fail($sformatf("no whole link record of the new sweep by cycle 1000 of dwell k + 3 (state %0d), so it did not start at dwell k + 2",
+                           record_state[0][position]));
+        wait_idle(2);
+        finish_records();
+        read_expect(SWEEPS, 32'd2);
+        status_expect(32'h3F, 32'h0);
+        pass();
+    endtask
+
     // MAIN SEQUENCE
     initial begin
         shadow_reset();
@@ -1612,7 +1957,7 @@ module limpet_tb;
         #2;
         case (test_name)
             "workload", "stall": slot_case[0] = "workload";
-            "stop", "partial": slot_case[0] = "partial";
+            "stop", "partial", "busy_fall": slot_case[0] = "partial";
             "cells": slot_case[0] = "cells";
             "reset_core": begin
                 slot_case[0] = "short";
@@ -1622,6 +1967,7 @@ module limpet_tb;
                 slot_case[0] = "short";
                 slot_case[1] = "damaged";
             end
+            "pulse_core": slot_case[0] = "damaged";
             default: slot_case[0] = "short";
         endcase
         for (int slot = 0; slot < SLOTS; slot++)
@@ -1641,6 +1987,11 @@ module limpet_tb;
             "cells": test_cells();
             "partial": test_partial();
             "damaged": test_damaged();
+            "reset_axi": test_reset_axi();
+            "pulse_cfg": test_pulse_cfg();
+            "pulse_core": test_pulse_core();
+            "reset_core_stall": test_reset_core_stall();
+            "busy_fall": test_busy_fall();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
     end
