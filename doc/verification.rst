@@ -298,11 +298,54 @@ Runs
        leaves STATUS.damaged clear, then adc_valid low in summed periods flags
        the links of the model and sets STATUS.damaged
      - DR-6
+   * - reset_axi
+     - none
+     - rst_cfg_n falls between the first and second clk_cfg edges after a
+       read and a write whose responses the master holds, and again with a
+       write and a read on offer. cfg_awready, cfg_wready, cfg_bvalid,
+       cfg_arready and cfg_rvalid are 0 from 2 ns after the pin falls until
+       the release edge, sampled every nanosecond
+     - DR-8
+   * - pulse_cfg
+     - none
+     - pulses of rst_cfg_n of 2.5 ns and 8.5 ns that no clock edge sees
+       return SETUP, LINK[0] and COEF[0] to their reset values
+     - DR-8
+   * - pulse_core
+     - damaged (4)
+     - a stalled host and adc_valid low in summed periods set LOSS, SWEEPS,
+       lost and damaged. A 2.6 ns pulse of rst_core_n between two edges
+       clears them all, and run set at once starts a sweep in dwell 1
+     - DR-9
+   * - reset_core_stall
+     - short (4)
+     - rst_core_n for 5 cycles while the host holds a data word. After the
+       old word and its trailer, the first record of the new sweep arrives
+       as its header, the 30 data words that fit while the host holds and a
+       trailer with the lost flag. LOSS.records stays 0 and LOSS.words counts
+       the rest
+     - DR-9
 
-The eleven runs take about 8 s together on the RTL (7.9 s on 27233f1, on a
-loaded machine), of which workload takes 2.1 s, reset_core 1.7 s and partial
-1.3 s. On f5ed157 they took 2.9 s and 3.5 s in two measurements, one run at a
-time, on a machine shared with place-and-route jobs.
+The fifteen runs take about 6 s together on the RTL of 5d97b63 with the
+bench of 36e88f7, one at a time: workload 1.6 s, partial 0.8 s, reset_core
+0.8 s, and each of the four reset tests added there 0.3 s or less.
+
+LAGS = 32
+~~~~~~~~~
+
+The laid-out block has LAGS = 16, and its netlists carry no parameter, so a
+run at LAGS = 32 cannot be part of the sign-off bench. ``tests/lags32/run.sh``
+builds the testbench with ``BENCH_LAGS=32`` and runs workload, axi and
+busy_fall in CI. busy_fall sets run with a one-link table and clears it in
+that link's dwell. STATUS.busy must read 0 within 64 cycles after the
+trailer is taken (cycle 617 of the next dwell). In a second sweep run is
+cleared and set again in the link's dwell k, and the new sweep's first
+record must show that it started at the boundary of dwell k + 2. The records are checked against the same cases as at
+LAGS = 16, because they do not depend on LAGS. Given a folder of RTL files,
+or the variant ``corr_dwell_busy``, which puts the whole correlation dwell
+back into busy, the script shows that busy_fall fails. drain does not run
+there, because it expects busy up until cycle 1000 of the next dwell, which
+holds only at LAGS = 16.
 
 Gating simulation
 ~~~~~~~~~~~~~~~~~
