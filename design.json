@@ -82,10 +82,7 @@
       "+test=cells",
       "+test=partial",
       "+test=damaged",
-      "+test=reset_axi",
-      "+test=pulse_cfg",
-      "+test=pulse_core",
-      "+test=reset_core_stall"
+      "+test=port_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -326,9 +326,13 @@ Runs
        the rest
      - DR-9
 
-The fifteen runs take about 6 s together on the RTL of 5d97b63 with the
-bench of 36e88f7, one at a time: workload 1.6 s, partial 0.8 s, reset_core
-0.8 s, and each of the four reset tests added there 0.3 s or less.
+Sign-off allows the bench twelve runs, so port_resets runs the four tests
+reset_axi, pulse_cfg, pulse_core and reset_core_stall in turn, each after a
+reset of all three domains and a cleared bench. Its failure names the part.
+Each of the four also runs alone by its own name.
+
+The twelve runs take about 6 s together on the RTL of 5d97b63, one at a
+time: reset_core 1.5 s, workload 0.9 s, partial 0.8 s, port_resets 0.7 s.
 
 LAGS = 32
 ~~~~~~~~~

@@ -143,12 +143,17 @@ module limpet_tb;
     bit failed = 1'b0;
     bit passed = 1'b0;
     bit trace = 1'b0;
+    string part_name = "";      // test under way within a combined run
     real watchdog_ns = 0.0;
+    real watchdog_end_ns = 0.0;
 
     task automatic fail(input string message);
         if (!failed) begin
             failed = 1'b1;
-            $display("BENCH FAIL %s: %s (at %0.1f ns)", test_name, message, $realtime);
+            if (part_name != "")
+                $display("BENCH FAIL %s, part %s: %s (at %0.1f ns)", test_name, part_name, message, $realtime);
+            else
+                $display("BENCH FAIL %s: %s (at %0.1f ns)", test_name, message, $realtime);
         end
         $finish;
     endtask
@@ -159,11 +164,15 @@ module limpet_tb;
         void'($value$plusargs("period_ns=%f", core_period));
         trace = $test$plusargs("trace");
         watchdog_ns = 90.0 * DWELL * core_period;
+        watchdog_end_ns = 1.0 + watchdog_ns;
     end
 
+    // A combined run moves the end on at each part, which gives every part the time it has alone. The 1 ps margin
+    // stops a delay rounded to the time precision from leaving the loop spinning at zero delay.
     initial begin
         #1;
-        #(watchdog_ns);
+        while ($realtime + 0.001 < watchdog_end_ns)
+            #(watchdog_end_ns - $realtime);
         fail("watchdog expired");
     end
 
@@ -1112,7 +1121,6 @@ module limpet_tb;
         last = plan_link_first[0] + 15;
         $display("FIGURE link_cycles %0d", $rtoi((record_trailer_ns[0][last] - record_trailer_ns[0][first]) / core_period / 15.0 + 0.5));
         $display("FIGURE latency_cycles %0d", $rtoi((record_trailer_ns[0][first] - first_sweep_ns) / core_period + 0.5));
-        pass();
     endtask
 
     task automatic test_stall();
@@ -1160,7 +1168,6 @@ module limpet_tb;
         write_ok(STATUS, 32'h1 << LOST);
         status_expect(32'h3F, 32'h0);
         read_expect(LOSS, 32'h0);
-        pass();
     endtask
 
     task automatic test_axi();
@@ -1268,7 +1275,6 @@ module limpet_tb;
         wait_idle(6);
         finish_records();
         check_config();
-        pass();
     endtask
 
     task automatic test_stop();
@@ -1306,7 +1312,6 @@ module limpet_tb;
         finish_records();
         read_expect(SWEEPS, 32'd3);
         status_expect(32'h3F, 32'h0);
-        pass();
     endtask
 
     task automatic test_drain();
@@ -1338,7 +1343,6 @@ module limpet_tb;
         // open again once idle
         write_ok(COEF + 12'h8, 32'h7FFF_8000);
         check_config();
-        pass();
     endtask
 
     // Releases rst_core_n and sets run in the first clk_cfg cycle after it, so the sweep is due in dwell 1.
@@ -1436,7 +1440,6 @@ module limpet_tb;
             if (record_state[1][position] != ABANDONED)
                 fail($sformatf("cell record %0d of the reset frame arrived after the reset", position));
         status_expect(32'h1B, 32'h1 << UNFILLED);
-        pass();
     endtask
 
     task automatic test_reset_cfg();
@@ -1497,7 +1500,6 @@ module limpet_tb;
         finish_records();
         if (record_state[0][2] != ABANDONED || record_state[0][3] != ABANDONED)
             fail("records of the aborted sweep arrived after the abort");
-        pass();
     endtask
 
     task automatic test_reset_host();
@@ -1535,7 +1537,6 @@ module limpet_tb;
         status_expect(32'h3B, 32'h0);
         write_ok(STATUS, 32'h1 << LOST);
         read_expect(LOSS, 32'h0);
-        pass();
     endtask
 
     task automatic test_cells();
@@ -1572,7 +1573,6 @@ module limpet_tb;
         end
         write_ok(STATUS, 32'h1 << UNFILLED);
         status_expect(32'h1F, 32'h0);
-        pass();
     endtask
 
     task automatic test_partial();
@@ -1589,7 +1589,6 @@ module limpet_tb;
         finish_records();
         status_expect(32'h3F, 32'h0);
         read_expect(SWEEPS, 32'd16);
-        pass();
     endtask
 
     task automatic test_damaged();
@@ -1609,7 +1608,6 @@ module limpet_tb;
         status_expect(32'h3F, 32'h1 << DAMAGED);
         write_ok(STATUS, 32'h1 << DAMAGED);
         status_expect(32'h3F, 32'h0);
-        pass();
     endtask
 
     // Holds rst_cfg_n low from now for the given clk_cfg edges and releases it at a drive point. From 2 ns after the
@@ -1709,7 +1707,6 @@ module limpet_tb;
         join
         check_config();
         status_expect(32'h3F, 32'h0);
-        pass();
     endtask
 
     // Each pulse starts 3.2 ns after a rising edge of clk_cfg, so even the longer one ends before the next edge of
@@ -1744,7 +1741,6 @@ module limpet_tb;
             check_config();
         end
         status_expect(32'h3F, 32'h0);
-        pass();
     endtask
 
     task automatic test_pulse_core();
@@ -1803,7 +1799,6 @@ module limpet_tb;
         status_expect(32'h3F, 32'h1 << DAMAGED);
         read_expect(LOSS, 32'h0);
         read_expect(SWEEPS, 32'd2);
-        pass();
     endtask
 
     task automatic test_reset_core_stall();
@@ -1870,7 +1865,6 @@ module limpet_tb;
         if (loss[31:16] != 16'd0 || loss[15:0] != 16'(256 - sent))
             fail($sformatf("LOSS %h, expected %0d words and no record", loss, 256 - sent));
         status_expect(32'h3F, 32'h1 << LOST);
-        pass();
     endtask
 
     // Built with BENCH_LAGS=32 only. The case records hold at any LAGS, because the correlation and the FIR are exact.
@@ -1941,12 +1935,45 @@ module limpet_tb;
         finish_records();
         read_expect(SWEEPS, 32'd2);
         status_expect(32'h3F, 32'h0);
-        pass();
     endtask
 
-    // MAIN SEQUENCE
-    initial begin
-        shadow_reset();
+    // BENCH STATE
+    task automatic clear_bench();
+        // case tables and run plan
+        for (int slot = 0; slot < SLOTS; slot++)
+            slot_case[slot] = "";
+        slots_loaded = 0;
+        adc_lines_loaded = 0;
+        link_words_loaded = 0;
+        cell_words_loaded = 0;
+        records_loaded = '{0, 0};
+        plan_runs = 0;
+        expected_count = '{0, 0};
+
+        // sweep
+        sweep_armed = 1'b0;
+        sweep_active = 1'b0;
+        sweep_expect_dwell = -1;
+        sweep_first_dwell = -1;
+        sweep_dwells = 0;
+        sweep_links = 1;
+        sweep_adc_base = 0;
+        sweep_start_ns = 0.0;
+        prefix_garbage = 1'b0;
+
+        // result port
+        host_stall = 1'b0;
+        allow_loss = 1'b0;
+        allow_abort = 1'b0;
+        require_whole = 1'b0;
+        cut_limit = -1;
+        receive_open = 0;
+        receive_stream = 0;
+        receive_position = 0;
+        receive_record = 0;
+        receive_data = 0;
+        receive_pointer = '{0, 0};
+        receive_floor = '{0, 0};
         for (int stream = 0; stream < 2; stream++)
             for (int position = 0; position < RECORD_DEPTH; position++) begin
                 record_state[stream][position] = NOT_SEEN;
@@ -1954,8 +1981,20 @@ module limpet_tb;
                 record_trailer[stream][position] = 32'h0;
                 record_trailer_ns[stream][position] = 0.0;
             end
-        #2;
-        case (test_name)
+        dropped_records = 0;
+        missing_words = 0;
+        offer_pending = 1'b0;
+        offer_word = 33'h0;
+        host_reset_seen = 1'b0;
+        busy_before_edge = 0;
+        busy_after_edge = 0;
+        shadow_reset();
+    endtask
+
+    // CASES, RESET AND TEST
+    task automatic run_test(input string name);
+        clear_bench();
+        case (name)
             "workload", "stall": slot_case[0] = "workload";
             "stop", "partial", "busy_fall": slot_case[0] = "partial";
             "cells": slot_case[0] = "cells";
@@ -1975,7 +2014,7 @@ module limpet_tb;
                 load_named(slot_case[slot]);
         reset_all();
 
-        case (test_name)
+        case (name)
             "workload": test_workload();
             "stall": test_stall();
             "axi": test_axi();
@@ -1992,8 +2031,41 @@ module limpet_tb;
             "pulse_core": test_pulse_core();
             "reset_core_stall": test_reset_core_stall();
             "busy_fall": test_busy_fall();
-            default: fail($sformatf("unknown test %s", test_name));
+            default: fail($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    // PORT RESETS IN ONE RUN
+    task automatic test_port_resets();
+        string parts [4] = '{"reset_axi", "pulse_cfg", "pulse_core", "reset_core_stall"};
+
+        foreach (parts[index]) begin
+            // Drop the pins a clk_cfg cycle before the bench is cleared for the next part. Otherwise the result port
+            // checker would see the host reset after the clear, and hold that part's first record to it.
+            if (index > 0) begin
+                rst_core_n = 1'b0;
+                rst_cfg_n = 1'b0;
+                rst_host_n = 1'b0;
+                cfg_next();
+            end
+
+            part_name = parts[index];
+            watchdog_end_ns = $realtime + watchdog_ns;
+            run_test(part_name);
+            $display("port_resets: %s passed at %0.1f ns", part_name, $realtime);
+        end
+        part_name = "";
+    endtask
+
+    // MAIN SEQUENCE
+    initial begin
+        clear_bench();
+        #2;
+        if (test_name == "port_resets")
+            test_port_resets();
+        else
+            run_test(test_name);
+        pass();
     end
 
 endmodule
