@@ -22,13 +22,24 @@ module limpet_reset_sync (
     end
 
     // SYNCHRONOUS ASSERTION
-    // The second stage of the asynchronous chain without its clear: it takes the cleared first stage on the first
-    // edge after the pin falls, so a pulse that holds no edge still resets the domain for one cycle, and it is
-    // released with async_second on the second edge after the pin rises.
+    // A second chain whose first stage also clears at the pin, so a pulse that holds no edge still resets the domain
+    // for one cycle. Its last stage has no clear, so it falls on the first edge after the pin falls, and it rises
+    // with async_second on the second edge after the pin rises. The first stage takes the pin as its data, which is 1
+    // whenever it is out of reset, so that synthesis does not merge it with async_first and each first stage feeds
+    // one flop only.
+    logic sync_first;
     logic sync_second;
 
+    always_ff @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            sync_first <= 1'b0;
+        end else begin
+            sync_first <= rst_in_n;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        sync_second <= async_first;
+        sync_second <= sync_first;
     end
 
     // SCAN BYPASS

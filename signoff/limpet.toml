@@ -62,8 +62,8 @@ reason = "each side's synchronized reset clears a bridge synchronizer in the oth
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out.u_fifo.u_write_sync.data_in", "u_out.u_fifo.core_ready"]
-reason = "Gray write pointer and the core side's ready flag, into clk_host"
+from = ["u_out.u_fifo.u_write_sync.data_in", "u_out.fifo_open"]
+reason = "Gray write pointer and the core side's open flag, into clk_host. The ready flag rises with the open flag, so synthesis keeps one flop for both, named after the net it drives"
 
 [[crossing]]
 scheme = "synchroniser"
