@@ -181,11 +181,12 @@ released through ``limpet_reset_sync`` on the second rising edge of its
 clock. Flops whose outputs cross between clk_cfg and clk_core (every
 configuration register, and busy, the STATUS flags and the counters in the
 sequencer) take a second output of the synchronizer whose assertion is also
-on a clock edge, so these flops only change on a timed edge. That output is
-the second stage of the asynchronous chain without its clear. It falls on the
-first edge after the pin falls and rises with the other on the second edge
-after the pin rises, so a pulse too short for any edge to see still resets
-the domain for one cycle. The AXI handshake outputs are gated with the
+on a clock edge, so these flops only change on a timed edge. That output
+comes from a second two-flop chain whose first stage also clears at the pin
+and whose last stage has no clear. It falls on the first edge after the pin
+falls and rises with the other output on the second edge after the pin
+rises, so a pulse too short for any edge to see still resets the domain for
+one cycle. The AXI handshake outputs are gated with the
 asynchronous output, so they fall with the pin. The reset
 synchronizers are bypassed while scan_mode is 1. The outcome of each reset
 alone is given in Limpet-CSP interface. The order used at the result FIFO
