@@ -84,7 +84,8 @@ has not yet passed is listed as open in the README and in signoff/pending.
        A reset of clk_cfg alone clears the registers under a running link.
      - busy lasts until every region has emptied. A reset of clk_cfg alone
        while busy aborts the sweep and flags the records in flight.
-     - bench ``drain`` and ``reset_cfg``
+     - bench ``drain``, ``reset_cfg`` and ``port_resets``; busy_fall at
+       LAGS = 32 (tests/lags32)
    * - DR-9
      - serious
      - rst_host_n alone clears the read pointer asynchronously, the write
@@ -92,7 +93,7 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - Each side's reset is synchronized into the other on an ungated clock.
        Both pointers are held at zero and both sides stay closed until both
        are out of reset. The loss is counted.
-     - bench ``reset_host`` and ``reset_core``
+     - bench ``reset_host``, ``reset_core`` and ``port_resets``
    * - DR-10
      - serious
      - Two cells on the same link and lag need two writes in one cycle, and

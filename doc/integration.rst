@@ -630,6 +630,10 @@ figure at ss and ff that rests on these views is an estimate:
   corner-turn macro
 
 The views limit the slew on the address and mask pins (addr0, addr1,
-wmask0) to 0.04 ns, which no cell meets. The constraints set a design slew
-limit of 0.75 ns, and the flow's run-time copy of the SRAM views keeps its own
-0.5 ns default on every macro input, so the macros see 0.5 ns at most.
+wmask0) to 0.04 ns, which no cell meets. The constraints hold them to the
+design slew limit of 0.75 ns in both modes, and sign-off checks that. The
+flow repairs every macro input toward 0.5 ns, the default of its run-time
+copy of the views, but only on its own estimates before the final stage. On
+sign-off's extraction of the sixteenth pass the worst was 0.731 ns (addr1[1]
+of avg_mem[2], the same in both modes), and 30 of the 204 pins were over
+0.5 ns (``tests/macro_slew``, run by ``make signoff``).

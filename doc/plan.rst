@@ -467,7 +467,8 @@ Size
 ----
 
 The planned size is the measured one: 62,623 standard cells and ten macros
-at LAGS = 16, with 8,990 flops (runs/README.rst). The requirements' figure of
+at LAGS = 16, with 8,990 flops (runs/README.rst). The RTL mended since gives
+62,446 (``make synth`` of 2c0683f). The requirements' figure of
 about 38,000 cells was an estimate, and the first synthesis at LAGS = 16 gave
 59,841 cells and at LAGS = 32 94,081 (runs/synthesis-lags.rst), so LAGS is
 16. The sign-off limit of 76,000 cells, twice the estimate, is a ceiling on

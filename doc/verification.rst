@@ -494,6 +494,17 @@ model's, so only these checks see the change. On the RTL of 27233f1 the clean
 run passes all 22 lines (ten checks and the records, in each of the two
 runs), and each variant takes about 68 s with its build at two threads.
 
+Slew at the SRAM address and mask pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/macro_slew/check.tcl`` runs in ``make signoff`` after sign-off, once
+in each mode. It reads the final database, sign-off's own extraction at ss
+and ff and the mode's SDC, and reports the worst slew at every addr0, addr1
+and wmask0 pin of the ten macros against 0.5 ns, the bound that the flow
+aims at. A missing database or SPEF, or no such pin, fails the run. On the
+sixteenth pass it failed in both modes (0.731 ns at avg_mem[2]'s addr1[1],
+30 of 204 pins over 0.5 ns), as listed in signoff/pending.
+
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
