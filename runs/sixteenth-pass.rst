@@ -66,7 +66,12 @@ among the cells below the south-west corner of ct_mem[1] (at 1,809.2
 554.9, 1,809.9 552.2 and 1,831.0 514.1 um). A trial (554cc61) had the final
 stage take the wires off those three nets and route them again. The router
 drew the same three shorts, five violations before and after, so the step
-was removed again (e55adaf).
+was removed again (e55adaf). In a second trial, by hand in a session of its own on the
+ECO stage's database, the 110 nets with a pin on any cell within 8 um of
+the shorts lost their wires and were routed again. The router went from 919
+to 544, 418 and 410 violations in four iterations, and then stopped with
+DRT-1231, no access point for the RESET_B pin of
+u_dop.frame_unfilled[9]. Neither trial cleared the shorts.
 
 Sign-off
 --------
