@@ -27,6 +27,37 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# SRAM ADDRESS AND MASK PINS
+# The integration notes give these pins at most 0.5 ns of slew, which the SDC's design limit of 0.75 ns does not
+# hold, since set_max_transition takes no pins. In the sixteenth pass 30 of the 204 pins were over 0.5 ns on the
+# routed extraction, up to 0.731 ns at avg_mem[2] addr1[1], the same figures as on sign-off's extraction. Each was
+# driven by a buf_12 or buf_16 repeater 130 to 1,090 um away that fed up to nine macro pins, so the wire's own
+# resistance set the slew and no stronger driver would help. A pin over macro_slew_target gets a buffer of its own
+# at the free place nearest to it: the long wire then ends at the buffer's input, under the 0.75 ns limit, and the
+# macro sees a short wire. The margin under 0.5 ns is for the new wire, which is not extracted until the next round.
+set macro_slew_target 0.45
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
+proc slow_macro_pins {} {
+    set slow {}
+    foreach pattern {addr0* addr1* wmask0*} {
+        foreach pin [get_pins -quiet *u_macro/$pattern] {
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                error "ECO: no slew at [get_full_name $pin]"
+            }
+            if {$slew > $::macro_slew_target} {
+                lappend slow [list $pin $slew]
+            }
+        }
+    }
+    return $slow
+}
+if {[llength [get_pins -quiet *u_macro/addr0*]] == 0} {
+    error "ECO: no SRAM address pin found"
+}
+set slow_pins [slow_macro_pins]
+puts [format "ECO: %d SRAM address or mask pins over %.2f ns" [llength $slow_pins] $macro_slew_target]
+
 # late rising arrival of clk_core at ss at each flop and macro clock pin, {pin time}
 proc core_sink_arrivals {} {
     set found {}
@@ -75,7 +106,8 @@ puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_s
 
 set core_times [lmap sink $core_arrivals {lindex $sink 1}]
 set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $late_sinks] == 0 && $core_spread <= $eco_clock_spread} {
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $slow_pins] == 0 && [llength $late_sinks] == 0 &&
+    $core_spread <= $eco_clock_spread} {
     puts "ECO: no timing or electrical miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
@@ -241,14 +273,17 @@ proc stronger_masters {inst} {
 }
 
 # The free place nearest to a point for a cell of the given master, {x y orient} in database units, within
-# eco_buffer_rows rows of the point; rows stop at the macros' halos.
-proc free_place {spans x y master} {
+# eco_buffer_rows rows of the point, or the given number of rows; rows stop at the macros' halos.
+proc free_place {spans x y master {rows ""}} {
+    if {$rows eq ""} {
+        set rows $::eco_buffer_rows
+    }
     set best ""
     set width [$master getWidth]
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         set row_y [$box yMin]
-        if {abs($row_y - $y) > $::eco_buffer_rows * [$box dy]} continue
+        if {abs($row_y - $y) > $rows * [$box dy]} continue
         set site [[$row getSite] getWidth]
         set taken [lsort -integer -index 0 [lmap span [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}] {
             lrange $span 0 1}]]
@@ -329,6 +364,41 @@ proc insert_buffer {spans net driver master index} {
     $output connect $feed
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+# A buffer at the free place nearest to a macro pin, driving that pin alone, or none where that place is more than
+# macro_buffer_reach from the pin. A pin on a face towards the core edge looks onto a wiring strip without rows: in a
+# trial on the sixteenth pass's database the nearest free place to addr0[0] on ct_mem[0]'s west face lay beyond the
+# macro, 426 um away, and the pin's slew rose from 0.601 to 1.148 ns. Rows are searched 40 up and down (109 um), so
+# that the mouth of such a strip, about 86 um from the pins at its middle, is in reach.
+set macro_buffer_reach 100.0
+proc insert_pin_buffer {spans iterm master index} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set place [free_place $spans $px $py $master 40]
+    if {$place eq ""} {
+        return ""
+    }
+    lassign $place x y orient
+    set bx [expr {$x + [$master getWidth] / 2}]
+    set by [expr {$y + [$master getHeight] / 2}]
+    if {abs($bx - $px) + abs($by - $py) > $::macro_buffer_reach * $dbu} {
+        return ""
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master eco${::round}_macro_buffer_$index]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block eco${::round}_macro_net_$index]
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
     return $buffer
 }
 
@@ -692,6 +762,35 @@ foreach net [violating_nets] {
         $before [worst_load_slew $net]]
 }
 puts $report [format "%d drivers sized, %d buffers added, %d nets left" [llength $sized] [llength $buffered] [llength $unsized]]
+close $report
+
+# BUFFERS AT SLOW SRAM PINS
+# Sizing above may have changed a driver, so the pins are measured again.
+set slow_pins [slow_macro_pins]
+set report [open $reports/macro_pins.rpt w]
+set pin_buffers 0
+set pins_left 0
+foreach slow $slow_pins {
+    lassign $slow pin before
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: no net on [get_full_name $pin]"
+    }
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $macro_pin_buffer] [incr pin_buffers]]
+    if {$buffer eq ""} {
+        incr pins_left
+        puts $report [format "%-45s %.3f ns, left: no free site within %.0f um" [get_full_name $pin] $before \
+            $macro_buffer_reach]
+        continue
+    }
+    set box [$buffer getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
+    lappend buffered $buffer
+    puts $report [format "%-45s %.3f ns, buffered at %.1f %.1f" [get_full_name $pin] $before \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+puts $report [format "%d pins over %.2f ns, %d buffered, %d left" [llength $slow_pins] $macro_slew_target \
+    [expr {[llength $slow_pins] - $pins_left}] $pins_left]
 close $report
 
 # HOLD
