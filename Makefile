@@ -25,7 +25,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: all kit synth floorplan pdn gpl place scan cts shift groute droute eco final gds picture views power-sources signoff ci-place ci clean FORCE
+.PHONY: all kit synth floorplan pdn gpl place scan cts shift groute droute eco hold final gds picture views power-sources signoff ci-place ci clean FORCE
 FORCE:
 
 all: gds views
@@ -137,11 +137,26 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 	cat $(BUILD)/5_eco/slack_routed.rpt $(BUILD)/5_eco/slack_first.rpt $(BUILD)/5_eco/slack_repaired.rpt
 endif
 
+# HOLD AND REMOVAL IN BOTH MODES ON THE ROUTED DATABASE
+# Shift mode first, then functional mode on an extraction of the shift session's result.
+hold: $(BUILD)/5_4_hold.odb
+$(BUILD)/stamp/hold: flow/hold_eco.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/stamp/eco FORCE
+	$(call stamp,hold)
+$(BUILD)/5_4_hold.odb: $(BUILD)/stamp/hold $(BUILD)/5_3_eco.odb
+	test -f $(BUILD)/5_eco/repaired_ss.spef || EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_NAME=repaired \
+		$(OPENROAD) -log $(BUILD)/5_3_extract_repaired.log flow/extract.tcl
+	HOLD_MODE=shift HOLD_IN=$(BUILD)/5_3_eco.odb HOLD_SPEF=$(BUILD)/5_eco/repaired HOLD_OUT=$(BUILD)/5_4_hold_shift.odb \
+		$(OPENROAD) -log $(BUILD)/5_4_hold_shift.log flow/hold_eco.tcl
+	EXTRACT_DB=$(BUILD)/5_4_hold_shift.odb EXTRACT_NAME=hold_shift $(OPENROAD) -log $(BUILD)/5_4_extract_shift.log flow/extract.tcl
+	HOLD_MODE=func HOLD_IN=$(BUILD)/5_4_hold_shift.odb HOLD_SPEF=$(BUILD)/5_eco/hold_shift HOLD_OUT=$(BUILD)/5_4_hold.odb \
+		$(OPENROAD) -log $(BUILD)/5_4_hold.log flow/hold_eco.tcl
+	cat $(BUILD)/5_hold/shift.rpt $(BUILD)/5_hold/func.rpt
+
 # PIN JOGS, FILL, FINAL DATABASE AND NETLIST
 final: $(BUILD)/6_final.odb
-$(BUILD)/stamp/final: flow/final.tcl flow/pin_jogs.tcl flow/settings.tcl $(BUILD)/stamp/eco FORCE
+$(BUILD)/stamp/final: flow/final.tcl flow/pin_jogs.tcl flow/settings.tcl $(BUILD)/stamp/hold FORCE
 	$(call stamp,final)
-$(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_3_eco.odb
+$(BUILD)/6_final.odb: $(BUILD)/stamp/final $(BUILD)/5_4_hold.odb
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_hold.odb
 source flow/timing.tcl
 source flow/parasitics.tcl
 set ::clock_tree_built 1
