@@ -632,8 +632,10 @@ figure at ss and ff that rests on these views is an estimate:
 The views limit the slew on the address and mask pins (addr0, addr1,
 wmask0) to 0.04 ns, which no cell meets. The constraints hold them to the
 design slew limit of 0.75 ns in both modes, and sign-off checks that. The
-flow repairs every macro input toward 0.5 ns, the default of its run-time
-copy of the views, but only on its own estimates before the final stage. On
-sign-off's extraction of the sixteenth pass the worst was 0.731 ns (addr1[1]
-of avg_mem[2], the same in both modes), and 30 of the 204 pins were over
-0.5 ns (``tests/macro_slew``, run by ``make signoff``).
+0.5 ns that the macros are given here is no constraint: the flow's ECO
+stage gives every such pin over 0.45 ns on its extraction of the routed
+database a buffer of its own, where a free site lies within 100 um of the
+pin, and the pins are measured after sign-off on sign-off's own extraction
+in both modes (``tests/macro_slew``, run by
+``make signoff``). In the seventeenth pass the worst was 0.447 ns (addr1[7]
+of ct_mem[0]) and no pin was over 0.5 ns.

@@ -29,7 +29,7 @@ model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets. The SDC holds them to the design limit of 0.75 ns in both modes. The flow repairs them toward 0.5 ns on its own estimates only, and tests/macro_slew measures them on sign-off's extraction (0.731 ns worst in the sixteenth pass)"
+reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell meets. The SDC holds them to the design limit of 0.75 ns in both modes. The ECO stage buffers any of them over 0.45 ns on the routed extraction, toward the 0.5 ns of the integration notes, and tests/macro_slew measures them on sign-off's extraction (0.447 ns worst in the seventeenth pass)"
 
 # scan_in reaches only the scan data pin of each chain's first flop, which is timed in func mode too
 [[timing.port]]
