@@ -47,9 +47,10 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {sw_sel[*]}]
 
 # The SRAM address and mask pins have a 0.04 ns slew limit that no cell meets at ss, so sign-off holds
-# them to this design limit. The flow's run-time SRAM library keeps its own 0.5 ns default on every
-# macro input, so the macros still see 0.5 ns at most. Half the cells' own 1.5 ns limit leaves the
-# logic at 0.75 ns, because 0.5 ns everywhere added 7,900 buffers (+19% area) at placement.
+# them to this design limit. set_max_transition takes no pins, so the 0.5 ns of the integration notes
+# is not held here: the ECO stage buffers such a pin over 0.45 ns on the routed extraction, and
+# tests/macro_slew measures them on sign-off's. Half the cells' own 1.5 ns limit leaves the logic at
+# 0.75 ns, because 0.5 ns everywhere added 7,900 buffers (+19% area) at placement.
 set_max_transition 0.75 [current_design]
 
 # ADC INPUTS

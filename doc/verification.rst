@@ -500,10 +500,11 @@ Slew at the SRAM address and mask pins
 ``tests/macro_slew/check.tcl`` runs in ``make signoff`` after sign-off, once
 in each mode. It reads the final database, sign-off's own extraction at ss
 and ff and the mode's SDC, and reports the worst slew at every addr0, addr1
-and wmask0 pin of the ten macros against 0.5 ns, the bound that the flow
-aims at. A missing database or SPEF, or no such pin, fails the run. On the
-sixteenth pass it failed in both modes (0.731 ns at avg_mem[2]'s addr1[1],
-30 of 204 pins over 0.5 ns), as listed in signoff/pending.
+and wmask0 pin of the ten macros against 0.5 ns, the bound of the
+integration notes. A missing database or SPEF, or no such pin, fails the
+run, and with SLEW_LIMIT=0.3 it failed on the seventeenth pass's layout. On
+that layout it passed in both modes: 0.447 ns worst, at ct_mem[0]'s
+addr1[7].
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
