@@ -144,9 +144,11 @@ has not yet passed is listed as open in the README and in signoff/pending.
        looks at the core edge has a 35 um strip that carries wires only, so
        no logic stands behind a macro. Global route has no overflow in
        band 6. Sign-off's routing check, the kit's deck and LVS are clean in
-       the fifteenth pass (runs/fifteenth-pass.rst), after the final stage
-       moves two jogs at the turned macros' din0[24]; the router alone
-       ends at 2 violations there (open)
+       the fifteenth and seventeenth passes (runs/fifteenth-pass.rst,
+       runs/seventeenth-pass.rst), after the final stage moves two jogs at
+       the turned macros' din0[24]; the router alone ends at 2 violations
+       there, and in the sixteenth pass it also left three met1 shorts to
+       the cell rails below ct_mem[1] (runs/sixteenth-pass.rst) (open)
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
@@ -177,12 +179,16 @@ has not yet passed is listed as open in the README and in signoff/pending.
        fourteenth pass's, the same pin at the end of its inverter chain,
        whose third inverter slid off the macro, and 3.433 ns on the
        fifteenth pass's, with the chains along an L-shaped way (met; every
-       stage but the root mux is over its own budget), with the insertion
+       stage but the root mux is over its own budget), 3.460 ns on the
+       sixteenth pass's, and 3.506 ns on the seventeenth pass's, at
+       avg_mem[2]'s clk1 behind a balance pad that the ECO stage's second
+       round added (open, listed as clk_core_insertion), with the insertion
        split by stage against the budget (runs/fourth-pass.rst,
        runs/clock-insertion.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
        runs/tenth-pass.rst, runs/rc-corners.rst, runs/eleventh-pass.rst,
        runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
-       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst)
+       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst,
+       runs/sixteenth-pass.rst, runs/seventeenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -200,11 +206,15 @@ has not yet passed is listed as open in the README and in signoff/pending.
        maximum RC, where clk_core's own skew is 0.586 ns, and 0.433 ns on
        the twelfth pass's on the maximum RC (met there), 0.589 ns on the
        thirteenth pass's, 0.577 ns on the fourteenth pass's, whose latest
-       sink is ct_mem[1]'s clk0, and 0.444 ns on the fifteenth pass's
-       (runs/fourth-pass.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
-       runs/tenth-pass.rst, runs/eleventh-pass.rst, runs/twelfth-pass.rst,
-       runs/thirteenth-pass.rst, runs/fourteenth-pass.rst,
-       runs/fifteenth-pass.rst): met
+       sink is ct_mem[1]'s clk0, 0.444 ns on the fifteenth pass's,
+       0.452 ns on the sixteenth pass's, and 0.522 ns on the seventeenth
+       pass's, whose latest sinks are avg_mem[2]'s padded clk1 and
+       ct_mem[1]'s clk0 (runs/fourth-pass.rst, runs/sixth-pass.rst,
+       runs/eighth-pass.rst, runs/tenth-pass.rst, runs/eleventh-pass.rst,
+       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
+       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst,
+       runs/sixteenth-pass.rst, runs/seventeenth-pass.rst): open, listed
+       as scan_clk_skew
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against

@@ -10,7 +10,7 @@ for scan shift. Both name only ports and leaf pins, so they read the same on
 the flat netlist and on the routed layout. The ports and registers are
 described in Limpet-CSP interface.
 
-The clock insertion table below comes from the fifteenth pass (77b0830)
+The clock insertion table below comes from the seventeenth pass (65325ba)
 and its hand-off views, made with ``make views`` from that build's final
 database. The pin positions, the clock pin loads, the models' clock tree
 paths, the IR drop and the diode count come from the eleventh pass
@@ -210,37 +210,38 @@ input.
    * - clk_core
      - func
      - 8,100
-     - 3.055 / 3.176 / 3.433 ns
-     - 1.128 / 1.171 / 1.292 ns
+     - 3.050 / 3.168 / 3.506 ns
+     - 1.120 / 1.176 / 1.328 ns
    * - clk_cfg
      - func
-     - 825
-     - 3.391 / 3.497 / 3.633 ns
-     - 1.256 / 1.295 / 1.341 ns
+     - 827
+     - 3.393 / 3.472 / 3.601 ns
+     - 1.250 / 1.284 / 1.323 ns
    * - clk_host
      - func
      - 87
-     - 3.551 / 3.645 / 3.752 ns
-     - 1.300 / 1.335 / 1.371 ns
+     - 3.409 / 3.443 / 3.505 ns
+     - 1.251 / 1.261 / 1.279 ns
    * - scan_clk
      - shift
-     - 9,012
-     - 3.948 / 4.126 / 4.391 ns
-     - 1.459 / 1.503 / 1.625 ns
+     - 9,014
+     - 3.876 / 4.059 / 4.399 ns
+     - 1.417 / 1.482 / 1.634 ns
 
-These figures come from the fifteenth pass (runs/fifteenth-pass.rst,
-77b0830), on the maximum RC at ss and the minimum at ff. The
+These figures come from the seventeenth pass (runs/seventeenth-pass.rst,
+65325ba), on the maximum RC at ss and the minimum at ff. The
 neighbours' trees must match the mean column of their own clock. Port
 budgets count from the mean clock arrival at the block's registers, so a
 neighbour whose registers see the clock at the same time sees the budgets
 below unchanged, and any difference comes off one side of every path
-across the boundary. In the fifteenth pass clk_host's tree comes 0.47 ns
+across the boundary. In the seventeenth pass clk_host's tree comes 0.275 ns
 after clk_core's on average at ss, since the balance pads every branch
-towards the latest clk_core sink. clk_core's maximum at ss is 3.433 ns,
-within the 3.5 ns limit. Skew is 0.379 ns in clk_core at ss (limit
-0.6 ns), 0.242 and 0.201 ns in clk_cfg and clk_host, and 0.444 ns in
-scan_clk in shift (limit 0.5 ns), and the five gate outputs lie within
-0.191 ns of one another at ss.
+towards the latest clk_core sink. clk_core's maximum at ss is 3.506 ns,
+over the 3.5 ns limit at avg_mem[2]'s clk1 (open).
+Skew is 0.455 ns in clk_core at ss (limit 0.6 ns), 0.208 and 0.096 ns in
+clk_cfg and clk_host, and 0.522 ns in scan_clk in shift (limit 0.5 ns,
+open), and the five gate outputs lie within 0.181 ns of one another at
+ss.
 
 The clock pins' nets at ss on the eleventh pass's views' SPEF: clk_core drives 0.044 pF,
 its first trunk inverter 20 um from the pin (0.139 ns of slew there behind
