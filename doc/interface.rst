@@ -182,6 +182,9 @@ outcomes below.
        closed at once by a trailer with the aborted flag, records not yet
        started are not sent, a partly filled Doppler frame is discarded and
        busy falls once the output region is empty. STATUS.aborted is set.
+       If the pin falls less than two clk_core periods before the edge
+       that starts a dwell, that dwell's link may still start, and is then
+       aborted, so sw_sel holds its value.
    * - rst_host_n
      - The result port drops res_valid at once and stays idle until both
        sides are out of reset. Every word that was waiting for the host is
@@ -251,7 +254,9 @@ Registers are 32 bits wide at word-aligned addresses. An address whose bits
      - STATUS
      - [0] busy
      - RO
-     - a sweep runs or a record is still to be written to the result FIFO
+     - a sweep runs or a record is still to be written to the result
+       FIFO. It is also 1 for three clk_core cycles within the first eight
+       after rst_host_n falls.
    * -
      -
      - [1] damaged
