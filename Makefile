@@ -115,11 +115,12 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The routed wires are extracted and the last slew, capacitance and hold misses repaired; only touched nets are
-# routed again. A second round repairs what the first one's new wires left.
+# routed again. A second round repairs what the first one's new wires left and measures the first one's clock pads;
+# it adds none, since no round after it would measure them.
 eco: $(BUILD)/5_3_eco.odb
 # ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
 ECO ?= run
-$(BUILD)/stamp/eco: flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/eco: flow/eco.tcl flow/shift_arrivals.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) constraints/shift.sdc $(BUILD)/stamp/droute FORCE
 	$(call stamp,eco $(ECO))
 ifeq ($(ECO),skip)
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
@@ -128,8 +129,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 else
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb
 	EXTRACT_DB=$(BUILD)/5_2_droute.odb EXTRACT_NAME=routed $(OPENROAD) -log $(BUILD)/5_3_extract_routed.log flow/extract.tcl
-	ECO_ROUND=1 ECO_IN=$(BUILD)/5_2_droute.odb ECO_SPEF=routed ECO_OUT=$(BUILD)/5_3_eco_1.odb \
-		$(OPENROAD) -log $(BUILD)/5_3_eco_1.log flow/eco.tcl
+	SHIFT_DB=$(BUILD)/5_2_droute.odb SHIFT_SPEF=$(BUILD)/5_eco/routed SHIFT_OUT=$(BUILD)/5_eco/shift_routed.txt \
+		$(OPENROAD) -log $(BUILD)/5_3_shift_routed.log flow/shift_arrivals.tcl
+	ECO_ROUND=1 ECO_IN=$(BUILD)/5_2_droute.odb ECO_SPEF=routed ECO_SHIFT=$(BUILD)/5_eco/shift_routed.txt \
+		ECO_OUT=$(BUILD)/5_3_eco_1.odb $(OPENROAD) -log $(BUILD)/5_3_eco_1.log flow/eco.tcl
 	EXTRACT_DB=$(BUILD)/5_3_eco_1.odb EXTRACT_NAME=first $(OPENROAD) -log $(BUILD)/5_3_extract_first.log flow/extract.tcl
 	ECO_ROUND=2 ECO_IN=$(BUILD)/5_3_eco_1.odb ECO_SPEF=first ECO_OUT=$(BUILD)/5_3_eco.odb \
 		$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl

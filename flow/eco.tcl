@@ -58,8 +58,8 @@ if {[llength [get_pins -quiet *u_macro/addr0*]] == 0} {
 set slow_pins [slow_macro_pins]
 puts [format "ECO: %d SRAM address or mask pins over %.2f ns" [llength $slow_pins] $macro_slew_target]
 
-# late rising arrival of clk_core at ss at each flop and macro clock pin, {pin time}
-proc core_sink_arrivals {} {
+# late rising arrival of a clock (clk_core unless named) at ss at each flop and macro clock pin, {pin time}
+proc core_sink_arrivals {{clock clk_core}} {
     set found {}
     foreach pin [all_registers -clock_pins] {
         if {[string match *dlclkp* [[[$pin instance] cell] name]]} continue
@@ -67,7 +67,7 @@ proc core_sink_arrivals {} {
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+            if {[regexp {^\S+ ss \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
                 set time [expr {[$path arrival] * 1e9}]
                 if {$latest eq "" || $time > $latest} {
                     set latest $time
@@ -80,7 +80,7 @@ proc core_sink_arrivals {} {
         }
     }
     if {[llength $found] == 0} {
-        error "ECO: no clk_core arrival at any register clock pin"
+        error "ECO: no $clock arrival at any register clock pin"
     }
     return $found
 }
@@ -92,8 +92,8 @@ set eco_clock_keep 0.0
 # maximum RC the sinks of the tenth pass's build lie up to 0.09 ns over the limit, and a clkbuf_16 in place of the
 # clkbuf_8 pad of avg_mem[0]'s outer clock pin gains 6 ps.
 set eco_clock_gain 0.003
-# leaves whose earliest sink comes more than eco_clock_spread before eco_clock_late get a pad (scan_clk skew limit
-# 0.5 ns, less a margin for the extraction of sign-off)
+# The sinks behind a pad taken out must also stay no sooner than eco_clock_spread before eco_clock_late (scan_clk skew
+# limit 0.5 ns, less a margin for the extraction of sign-off).
 set eco_clock_spread 0.40
 set core_arrivals [core_sink_arrivals]
 set late_sinks {}
@@ -106,8 +106,10 @@ puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_s
 
 set core_times [lmap sink $core_arrivals {lindex $sink 1}]
 set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
+# A round that pads early leaves (ECO_SHIFT) always goes on, since the skew of scan_clk spans all three clocks.
+set pad_round [expr {[info exists ::env(ECO_SHIFT)] && $::env(ECO_SHIFT) ne ""}]
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $slow_pins] == 0 && [llength $late_sinks] == 0 &&
-    $core_spread <= $eco_clock_spread} {
+    $core_spread <= $eco_clock_spread && !$pad_round} {
     puts "ECO: no timing or electrical miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
@@ -486,14 +488,14 @@ proc pad_of {pin} {
 # inverters is the pin's falling one
 # A cell swapped or added leaves the timer's arrivals stale until a search: the eighth to tenth passes read the
 # arrival of the old pad after sizing it, so no pad was ever sized. worst_slack searches what changed first.
-proc pin_arrival {pin} {
+proc pin_arrival {pin {clock clk_core}} {
     sta::worst_slack -max
     set latest ""
     foreach transition {rise fall} {
         set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+            if {[regexp {^\S+ ss \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
                 set time [expr {[$path arrival] * 1e9}]
                 if {$latest eq "" || $time > $latest} {
                     set latest $time
@@ -503,7 +505,7 @@ proc pin_arrival {pin} {
         $paths finish
     }
     if {$latest eq ""} {
-        error "ECO: no clk_core arrival at [get_full_name $pin]"
+        error "ECO: no $clock arrival at [get_full_name $pin]"
     }
     return $latest
 }
@@ -609,75 +611,145 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
 puts $report [format "%d pads taken out, earliest clk_core sink %.3f ns" [llength $pads_out] $earliest]
 
 # PADS FOR EARLY LEAVES
-# Skew is held to 0.5 ns for scan_clk, which drives the same trees, and in the eighth pass it was 0.562 ns: the
-# earliest sinks (2.942 ns for clk_core at ss) sat on leaves that the balance had left unpadded on the global
-# route's estimate. A leaf whose earliest sink comes more than eco_clock_spread before eco_clock_late gets one pad
-# (the tree stage's pad cell) in the free site nearest to it, if its latest sink then stays before eco_clock_late.
-# The step is the median delay of the tree's own pads at ss.
-set steps {}
-foreach inst [$block getInsts] {
-    if {[string match *_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_buffer} {
-        # pads of clk_cfg and clk_host carry no clk_core arrival
-        if {![catch {expr {[pin_arrival [timer_pin "[$inst getName]/X"]] - [pin_arrival [timer_pin "[$inst getName]/A"]]}} delay]} {
-            lappend steps $delay
-        }
-    }
-    if {[llength $steps] >= 200} break
-}
-if {[llength $steps] == 0} {
-    error "ECO: no pad of the tree stage to measure a step on"
-}
-set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-set leaves {}
-foreach sink $core_arrivals {
-    lassign $sink pin time
-    if {[lsearch -exact $moved [get_full_name $pin]] >= 0} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set leaf ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf [$iterm getInst]
-        }
-    }
-    if {$leaf eq "" || ![string match *__clk*_* [[$leaf getMaster] getName]]} continue
-    set name [$leaf getName]
-    if {[dict exists $leaves $name]} {
-        lassign [dict get $leaves $name] low high
-        dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
-    } else {
-        dict set leaves $name [list $time $time]
-    }
-}
+# Skew is held to 0.5 ns for scan_clk, which reaches every flop and macro clock pin of clk_core, clk_cfg and clk_host
+# through the three root muxes. Its latest sink is the latest clk_core sink, while the earliest may lie on any of
+# the three trees: in the seventeenth pass the clk_host tree's leaves came at 3.876 ns in shift, 0.514 ns before
+# ct_mem[1]'s clk0, whose last chain stage the router had taken round by the die's south edge (1,475 um of wire for
+# 465 um), 0.21 ns later than the tree stage's global-route estimate, and an ECO round that looked at clk_core alone
+# left those leaves as they were. A leaf of any of the three clocks whose earliest sink comes more than
+# eco_shift_spread before scan_clk's latest sink, both read from the shift arrivals that shift_arrivals.tcl wrote for
+# this round's extraction (ECO_SHIFT), gets one pad (the tree stage's pad cell) in the free site nearest to it if:
+# - its latest sink then stays before scan_clk's latest sink;
+# - for clk_core, its latest sink then stays before eco_clock_late at ss in functional mode (the insertion limit);
+# - for clk_cfg and clk_host, its latest sink then stays within eco_domain_skew of its clock's earliest sink (each
+#   clock's own skew limit is 0.5 ns);
+# - measured again with the pad in place, its latest sink meets the same bounds; otherwise the pad is taken out
+#   again. In the seventeenth pass the step of a pad in front of avg_mem[2]'s clk1 leaf, fed by a long wire, was
+#   0.457 ns where the median step gave 0.318 ns.
+# The step is the median delay of the tree's own pads at ss. Only a round whose result a later round extracts and
+# measures adds pads: that round sizes or takes out a pad behind which a sink has become late (above). In the
+# seventeenth pass the last round added three pads that no round measured again, and one made avg_mem[2]'s clk1 the
+# latest clk_core sink at 3.506 ns against the 3.5 ns limit.
+set eco_shift_spread 0.42
+set eco_domain_skew 0.40
 set added_pads 0
-set master [[ord::get_db] findMaster $pad_buffer]
-dict for {name span} $leaves {
-    lassign $span low high
-    if {$low >= $eco_clock_late - $eco_clock_spread || $high + $step >= $eco_clock_late} continue
-    set leaf [$block findInst $name]
-    lassign [$leaf getLocation] x y
-    set place [free_place $spans $x $y $master]
-    if {$place eq ""} {
-        puts $report [format "%-50s %.3f to %.3f ns, no free site for a pad" $name $low $high]
-        continue
+if {!$pad_round} {
+    puts $report "no pads added in front of early leaves: no later round measures this round's changes"
+} else {
+    set shift_times {}
+    set input [open $::env(ECO_SHIFT)]
+    while {[gets $input line] >= 0} {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "ECO: unparsed line in $::env(ECO_SHIFT): $line"
+        }
+        dict set shift_times {*}$line
     }
-    lassign $place px py orient
-    set pad [odb::dbInst_create $block $master eco${round}_clock_pad_[incr added_pads]]
-    $pad setOrient $orient
-    $pad setLocation $px $py
-    $pad setPlacementStatus PLACED
-    set box [$pad getBBox]
-    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $pad]
-    set input [$leaf findITerm A]
-    set feed [$input getNet]
-    set net [odb::dbNet_create $block eco${round}_clock_net_$added_pads]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$pad findITerm A] connect $feed
-    [$pad findITerm X] connect $net
-    puts $report [format "%-50s %.3f to %.3f ns, one pad of %.3f ns" $name $low $high $step]
+    close $input
+    if {[dict size $shift_times] == 0} {
+        error "ECO: no shift arrival in $::env(ECO_SHIFT)"
+    }
+    set shift_latest [tcl::mathfunc::max {*}[dict values $shift_times]]
+    set steps {}
+    foreach inst [$block getInsts] {
+        if {[string match *_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_buffer} {
+            # pads of clk_cfg and clk_host carry no clk_core arrival
+            if {![catch {expr {[pin_arrival [timer_pin "[$inst getName]/X"]] - [pin_arrival [timer_pin "[$inst getName]/A"]]}} delay]} {
+                lappend steps $delay
+            }
+        }
+        if {[llength $steps] >= 200} break
+    }
+    if {[llength $steps] == 0} {
+        error "ECO: no pad of the tree stage to measure a step on"
+    }
+    set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    # leaf name -> clock, functional low and high, shift low and high, sink pins
+    set leaves {}
+    set domain_low {}
+    foreach clock {clk_core clk_cfg clk_host} {
+        set arrivals [expr {$clock eq "clk_core" ? $core_arrivals : [core_sink_arrivals $clock]}]
+        foreach sink $arrivals {
+            lassign $sink pin time
+            set name [get_full_name $pin]
+            dict set domain_low $clock [expr {[dict exists $domain_low $clock] ? min([dict get $domain_low $clock], $time) : $time}]
+            if {[lsearch -exact $moved $name] >= 0} continue
+            if {![dict exists $shift_times $name]} {
+                error "ECO: no shift arrival for $name"
+            }
+            set shift [dict get $shift_times $name]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set leaf ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set leaf [$iterm getInst]
+                }
+            }
+            if {$leaf eq "" || ![string match *__clk*_* [[$leaf getMaster] getName]]} continue
+            set leaf_name [$leaf getName]
+            if {[dict exists $leaves $leaf_name]} {
+                lassign [dict get $leaves $leaf_name] - low high shift_low shift_high pins
+                dict set leaves $leaf_name [list $clock [expr {min($low, $time)}] [expr {max($high, $time)}] \
+                    [expr {min($shift_low, $shift)}] [expr {max($shift_high, $shift)}] [linsert $pins end $pin]]
+            } else {
+                dict set leaves $leaf_name [list $clock $time $time $shift $shift [list $pin]]
+            }
+        }
+    }
+    puts $report [format "scan_clk's latest sink at %.3f ns in shift, pads for leaves before %.3f ns, step %.3f ns" \
+        $shift_latest [expr {$shift_latest - $eco_shift_spread}] $step]
+    set master [[ord::get_db] findMaster $pad_buffer]
+    dict for {name span} $leaves {
+        lassign $span clock low high shift_low shift_high pins
+        if {$shift_low >= $shift_latest - $eco_shift_spread} continue
+        set bound [expr {$clock eq "clk_core" ? $eco_clock_late : [dict get $domain_low $clock] + $eco_domain_skew}]
+        if {$shift_high + $step >= $shift_latest || $high + $step >= $bound} {
+            puts $report [format "%-50s %s %.3f to %.3f ns, shift %.3f to %.3f ns, no pad: its latest sink would pass %.3f ns" \
+                $name $clock $low $high $shift_low $shift_high [expr {$shift_high + $step >= $shift_latest ? $shift_latest : $bound}]]
+            continue
+        }
+        set leaf [$block findInst $name]
+        lassign [$leaf getLocation] x y
+        set place [free_place $spans $x $y $master]
+        if {$place eq ""} {
+            puts $report [format "%-50s %s %.3f to %.3f ns, no free site for a pad" $name $clock $low $high]
+            continue
+        }
+        lassign $place px py orient
+        set pad [odb::dbInst_create $block $master eco${round}_clock_pad_[incr added_pads]]
+        $pad setOrient $orient
+        $pad setLocation $px $py
+        $pad setPlacementStatus PLACED
+        set input_term [$leaf findITerm A]
+        set feed [$input_term getNet]
+        set net [odb::dbNet_create $block eco${round}_clock_net_$added_pads]
+        $net setSigType CLOCK
+        $input_term disconnect
+        $input_term connect $net
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $net
+        set now_high 0.0
+        foreach pin $pins {
+            set now_high [expr {max($now_high, [pin_arrival $pin $clock])}]
+        }
+        if {$now_high - $high + $shift_high >= $shift_latest || $now_high >= $bound} {
+            [$pad findITerm A] disconnect
+            [$pad findITerm X] disconnect
+            $input_term disconnect
+            $input_term connect $feed
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+            puts $report [format "%-50s %s %.3f to %.3f ns, pad taken out again: latest sink %.3f ns with it" \
+                $name $clock $low $high $now_high]
+            incr added_pads -1
+            continue
+        }
+        set box [$pad getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $pad]
+        puts $report [format "%-50s %s %.3f to %.3f ns, shift %.3f to %.3f ns, one pad, latest sink %.3f ns with it" \
+            $name $clock $low $high $shift_low $shift_high $now_high]
+    }
 }
-puts $report [format "%d pads added in front of early leaves, step %.3f ns" $added_pads $step]
+puts $report [format "%d pads added in front of early leaves" $added_pads]
 close $report
 set sized {}
 set buffered {}
