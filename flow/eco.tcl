@@ -610,45 +610,58 @@ foreach sink [lsort -real -decreasing -index 1 $late_sinks] {
 }
 puts $report [format "%d pads taken out, earliest clk_core sink %.3f ns" [llength $pads_out] $earliest]
 
-# PADS FOR EARLY LEAVES
+# PADS FOR EARLY LEAVES AND TREES
 # Skew is held to 0.5 ns for scan_clk, which reaches every flop and macro clock pin of clk_core, clk_cfg and clk_host
-# through the three root muxes. Its latest sink is the latest clk_core sink, while the earliest may lie on any of
-# the three trees: in the seventeenth pass the clk_host tree's leaves came at 3.876 ns in shift, 0.514 ns before
-# ct_mem[1]'s clk0, whose last chain stage the router had taken round by the die's south edge (1,475 um of wire for
-# 465 um), 0.21 ns later than the tree stage's global-route estimate, and an ECO round that looked at clk_core alone
-# left those leaves as they were. A leaf of any of the three clocks whose earliest sink comes more than
-# eco_shift_spread before scan_clk's latest sink, both read from the shift arrivals that shift_arrivals.tcl wrote for
-# this round's extraction (ECO_SHIFT), gets one pad (the tree stage's pad cell) in the free site nearest to it if:
-# - its latest sink then stays before scan_clk's latest sink;
-# - for clk_core, its latest sink then stays before eco_clock_late at ss in functional mode (the insertion limit);
-# - for clk_cfg and clk_host, its latest sink then stays within eco_domain_skew of its clock's earliest sink (each
-#   clock's own skew limit is 0.5 ns);
-# - measured again with the pad in place, its latest sink meets the same bounds; otherwise the pad is taken out
-#   again. In the seventeenth pass the step of a pad in front of avg_mem[2]'s clk1 leaf, fed by a long wire, was
-#   0.457 ns where the median step gave 0.318 ns.
-# The step is the median delay of the tree's own pads at ss. Only a round whose result a later round extracts and
-# measures adds pads: that round sizes or takes out a pad behind which a sink has become late (above). In the
-# seventeenth pass the last round added three pads that no round measured again, and one made avg_mem[2]'s clk1 the
-# latest clk_core sink at 3.506 ns against the 3.5 ns limit.
+# through the three root muxes. Its latest sink is a clk_core sink; the earliest may lie on any of the three trees.
+# The step is the median delay of the tree's own pads at ss.
+# - A clk_core leaf whose earliest sink comes more than eco_clock_spread before eco_clock_late gets one pad (the tree
+#   stage's pad cell) in the free site nearest to it, and so does every leaf on the same feed net, each only if its
+#   latest sink then stays before eco_clock_late. A pad's input loads the feed net less than a leaf's clkinv_16, so
+#   a pad in front of one leaf alone brings its unpadded neighbours earlier: in a trial on the seventeenth pass's
+#   routed database, pads in front of three of the four leaves on one net brought the fourth from 3.08 to 2.93 ns
+#   (runs/eighteenth-pass.rst).
+# - The clk_cfg and clk_host trees are each judged whole on the shift arrivals that shift_arrivals.tcl wrote for this
+#   round's extraction (ECO_SHIFT). A tree whose earliest sink comes more than eco_shift_spread before scan_clk's
+#   latest sink gets one pad in front of every load of its root buffer's feed net, where all its sinks share the
+#   delay, if its latest sink then stays eco_shift_margin before scan_clk's latest sink. The pad's delay is taken as
+#   that of the feed net's driver, the branch's last pad, which drives the same loads.
+# Pads are added only in a round whose result a later round extracts, and that round sizes or takes out a pad
+# behind which a sink has come late (above): a pad fed by a long wire takes well over the step (0.457 ns against
+# 0.318 ns in front of avg_mem[2]'s clk1 leaf in the seventeenth pass, runs/seventeenth-pass.rst).
 set eco_shift_spread 0.42
-set eco_domain_skew 0.40
+set eco_shift_margin 0.10
 set added_pads 0
+set pad_master [[ord::get_db] findMaster $pad_buffer]
+
+# one pad near x y that drives the given input terms from the net that fed them
+proc add_pad {loads x y} {
+    global spans block pad_master round added_pads
+    set place [free_place $spans $x $y $pad_master]
+    if {$place eq ""} {
+        return ""
+    }
+    lassign $place px py orient
+    set feed [[lindex $loads 0] getNet]
+    set pad [odb::dbInst_create $block $pad_master eco${round}_clock_pad_[incr added_pads]]
+    $pad setOrient $orient
+    $pad setLocation $px $py
+    $pad setPlacementStatus PLACED
+    set box [$pad getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $pad]
+    set net [odb::dbNet_create $block eco${round}_clock_net_$added_pads]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $net
+    return $pad
+}
+
 if {!$pad_round} {
-    puts $report "no pads added in front of early leaves: no later round measures this round's changes"
+    puts $report "no pads added in front of early leaves or trees: no later round measures this round's changes"
 } else {
-    set shift_times {}
-    set input [open $::env(ECO_SHIFT)]
-    while {[gets $input line] >= 0} {
-        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-            error "ECO: unparsed line in $::env(ECO_SHIFT): $line"
-        }
-        dict set shift_times {*}$line
-    }
-    close $input
-    if {[dict size $shift_times] == 0} {
-        error "ECO: no shift arrival in $::env(ECO_SHIFT)"
-    }
-    set shift_latest [tcl::mathfunc::max {*}[dict values $shift_times]]
     set steps {}
     foreach inst [$block getInsts] {
         if {[string match *_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_buffer} {
@@ -663,93 +676,121 @@ if {!$pad_round} {
         error "ECO: no pad of the tree stage to measure a step on"
     }
     set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-    # leaf name -> clock, functional low and high, shift low and high, sink pins
+
+    # clk_core leaves, name -> {low high}
     set leaves {}
-    set domain_low {}
-    foreach clock {clk_core clk_cfg clk_host} {
-        set arrivals [expr {$clock eq "clk_core" ? $core_arrivals : [core_sink_arrivals $clock]}]
-        foreach sink $arrivals {
-            lassign $sink pin time
-            set name [get_full_name $pin]
-            dict set domain_low $clock [expr {[dict exists $domain_low $clock] ? min([dict get $domain_low $clock], $time) : $time}]
-            if {[lsearch -exact $moved $name] >= 0} continue
-            if {![dict exists $shift_times $name]} {
-                error "ECO: no shift arrival for $name"
+    foreach sink $core_arrivals {
+        lassign $sink pin time
+        if {[lsearch -exact $moved [get_full_name $pin]] >= 0} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set leaf ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
             }
-            set shift [dict get $shift_times $name]
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            set leaf ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set leaf [$iterm getInst]
-                }
-            }
-            if {$leaf eq "" || ![string match *__clk*_* [[$leaf getMaster] getName]]} continue
-            set leaf_name [$leaf getName]
-            if {[dict exists $leaves $leaf_name]} {
-                lassign [dict get $leaves $leaf_name] - low high shift_low shift_high pins
-                dict set leaves $leaf_name [list $clock [expr {min($low, $time)}] [expr {max($high, $time)}] \
-                    [expr {min($shift_low, $shift)}] [expr {max($shift_high, $shift)}] [linsert $pins end $pin]]
-            } else {
-                dict set leaves $leaf_name [list $clock $time $time $shift $shift [list $pin]]
+        }
+        if {$leaf eq "" || ![string match *__clk*_* [[$leaf getMaster] getName]]} continue
+        set name [$leaf getName]
+        if {[dict exists $leaves $name]} {
+            lassign [dict get $leaves $name] low high
+            dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        } else {
+            dict set leaves $name [list $time $time]
+        }
+    }
+    # early leaves and the leaves on their feed nets, in the order of the leaves
+    set wanted {}
+    dict for {name span} $leaves {
+        lassign $span low high
+        if {$low >= $eco_clock_late - $eco_clock_spread} continue
+        foreach iterm [[[[$block findInst $name] findITerm A] getNet] getITerms] {
+            set other [[$iterm getInst] getName]
+            if {![$iterm isOutputSignal] && [dict exists $leaves $other]} {
+                dict set wanted $other 1
             }
         }
     }
-    puts $report [format "scan_clk's latest sink at %.3f ns in shift, pads for leaves before %.3f ns, step %.3f ns" \
-        $shift_latest [expr {$shift_latest - $eco_shift_spread}] $step]
-    set master [[ord::get_db] findMaster $pad_buffer]
     dict for {name span} $leaves {
-        lassign $span clock low high shift_low shift_high pins
-        if {$shift_low >= $shift_latest - $eco_shift_spread} continue
-        set bound [expr {$clock eq "clk_core" ? $eco_clock_late : [dict get $domain_low $clock] + $eco_domain_skew}]
-        if {$shift_high + $step >= $shift_latest || $high + $step >= $bound} {
-            puts $report [format "%-50s %s %.3f to %.3f ns, shift %.3f to %.3f ns, no pad: its latest sink would pass %.3f ns" \
-                $name $clock $low $high $shift_low $shift_high [expr {$shift_high + $step >= $shift_latest ? $shift_latest : $bound}]]
+        if {![dict exists $wanted $name]} continue
+        lassign $span low high
+        set why [expr {$low < $eco_clock_late - $eco_clock_spread ? "early" : "on an early leaf's feed net"}]
+        if {$high + $step >= $eco_clock_late} {
+            puts $report [format "%-50s %.3f to %.3f ns, %s, no pad: its latest sink would pass %.2f ns" \
+                $name $low $high $why $eco_clock_late]
             continue
         }
         set leaf [$block findInst $name]
-        lassign [$leaf getLocation] x y
-        set place [free_place $spans $x $y $master]
-        if {$place eq ""} {
-            puts $report [format "%-50s %s %.3f to %.3f ns, no free site for a pad" $name $clock $low $high]
+        if {[add_pad [list [$leaf findITerm A]] {*}[$leaf getLocation]] eq ""} {
+            puts $report [format "%-50s %.3f to %.3f ns, %s, no free site for a pad" $name $low $high $why]
             continue
         }
-        lassign $place px py orient
-        set pad [odb::dbInst_create $block $master eco${round}_clock_pad_[incr added_pads]]
-        $pad setOrient $orient
-        $pad setLocation $px $py
-        $pad setPlacementStatus PLACED
-        set input_term [$leaf findITerm A]
-        set feed [$input_term getNet]
-        set net [odb::dbNet_create $block eco${round}_clock_net_$added_pads]
-        $net setSigType CLOCK
-        $input_term disconnect
-        $input_term connect $net
-        [$pad findITerm A] connect $feed
-        [$pad findITerm X] connect $net
-        set now_high 0.0
-        foreach pin $pins {
-            set now_high [expr {max($now_high, [pin_arrival $pin $clock])}]
+        puts $report [format "%-50s %.3f to %.3f ns, %s, one pad of %.3f ns" $name $low $high $why $step]
+    }
+
+    # the clk_cfg and clk_host trees in shift
+    set shift_times {}
+    set input [open $::env(ECO_SHIFT)]
+    while {[gets $input line] >= 0} {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "ECO: unparsed line in $::env(ECO_SHIFT): $line"
         }
-        if {$now_high - $high + $shift_high >= $shift_latest || $now_high >= $bound} {
-            [$pad findITerm A] disconnect
-            [$pad findITerm X] disconnect
-            $input_term disconnect
-            $input_term connect $feed
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $net
-            puts $report [format "%-50s %s %.3f to %.3f ns, pad taken out again: latest sink %.3f ns with it" \
-                $name $clock $low $high $now_high]
-            incr added_pads -1
+        dict set shift_times {*}$line
+    }
+    close $input
+    if {[dict size $shift_times] == 0} {
+        error "ECO: no shift arrival in $::env(ECO_SHIFT)"
+    }
+    set shift_latest [tcl::mathfunc::max {*}[dict values $shift_times]]
+    puts $report [format "scan_clk's latest sink %.3f ns in shift at ss" $shift_latest]
+    foreach clock {clk_cfg clk_host} {
+        set times {}
+        foreach sink [core_sink_arrivals $clock] {
+            set name [get_full_name [lindex $sink 0]]
+            if {![dict exists $shift_times $name]} {
+                error "ECO: no shift arrival for $name"
+            }
+            lappend times [dict get $shift_times $name]
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        if {$low >= $shift_latest - $eco_shift_spread} {
+            puts $report [format "%-50s shift %.3f to %.3f ns, no pad wanted" $clock $low $high]
             continue
         }
-        set box [$pad getBBox]
-        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $pad]
-        puts $report [format "%-50s %s %.3f to %.3f ns, shift %.3f to %.3f ns, one pad, latest sink %.3f ns with it" \
-            $name $clock $low $high $shift_low $shift_high $now_high]
+        set root [$block findInst clkbuf_0_${clock}_root]
+        if {$root eq "NULL"} {
+            error "ECO: no root buffer clkbuf_0_${clock}_root"
+        }
+        set feed [[$root findITerm A] getNet]
+        set driver ""
+        set loads {}
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![string match *__clkbuf_* [[$driver getMaster] getName]]} {
+            error "ECO: the feed net of clkbuf_0_${clock}_root has no clock buffer driving it"
+        }
+        set root_step [expr {[pin_arrival [timer_pin "[$driver getName]/X"] $clock] - \
+            [pin_arrival [timer_pin "[$driver getName]/A"] $clock]}]
+        if {$high + $root_step >= $shift_latest - $eco_shift_margin} {
+            puts $report [format "%-50s shift %.3f to %.3f ns, no pad: its latest sink would pass %.3f ns" $clock $low \
+                $high [expr {$shift_latest - $eco_shift_margin}]]
+            continue
+        }
+        set pad [add_pad $loads {*}[$driver getLocation]]
+        if {$pad eq ""} {
+            puts $report [format "%-50s shift %.3f to %.3f ns, no free site for a pad" $clock $low $high]
+            continue
+        }
+        puts $report [format "%-50s shift %.3f to %.3f ns, pad %s in front of %d loads after %s, about %.3f ns" \
+            $clock $low $high [$pad getName] [llength $loads] [$driver getName] $root_step]
     }
 }
-puts $report [format "%d pads added in front of early leaves" $added_pads]
+puts $report [format "%d pads added in front of early leaves and trees" $added_pads]
 close $report
 set sized {}
 set buffered {}
