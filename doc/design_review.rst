@@ -144,11 +144,9 @@ has not yet passed is listed as open in the README and in signoff/pending.
        looks at the core edge has a 35 um strip that carries wires only, so
        no logic stands behind a macro. Global route has no overflow in
        band 6. Sign-off's routing check, the kit's deck and LVS are clean in
-       the fifteenth and seventeenth passes (runs/fifteenth-pass.rst,
-       runs/seventeenth-pass.rst), after the final stage moves two jogs at
-       the turned macros' din0[24]; the router alone ends at 2 violations
-       there, and in the sixteenth pass it also left three met1 shorts to
-       the cell rails below ct_mem[1] (runs/sixteenth-pass.rst) (open)
+       the eighteenth pass (runs/eighteenth-pass.rst), after the final stage
+       moves two jogs at the turned macros' din0[24]; the router alone ends
+       at 2 violations there (open, listed as routability)
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
@@ -163,32 +161,11 @@ has not yet passed is listed as open in the README and in signoff/pending.
        insertion against 3.5 ns.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
-     - clock report: 3.867 ns on the first routed database
-       (runs/first-pass.rst), 3.521 ns on the third pass's, 3.407 ns at ss
-       with OCV on the fourth pass's, 3.451 ns on the fifth pass's and
-       3.688 ns on the sixth and seventh passes', 3.503 ns on the eighth
-       pass's, 3.500 ns on the tenth on the typical RC, 3.588 ns on the
-       tenth's final database re-timed on the kit's maximum RC, and
-       3.591 ns on the eleventh, the release build (open: the latest sink
-       is an averaging macro's clock pin behind a balance pad, the
-       calibration flops reach 3.514 ns with no pad, and every stage but
-       the root mux is over its budget), and 3.440 ns on the twelfth pass's
-       on the kit's maximum RC, once the ungated SRAM root drove one node a
-       copy (met there), and 3.772 ns on the thirteenth pass's, at
-       ct_mem[1]'s clk0 behind the Doppler gate, and 3.589 ns on the
-       fourteenth pass's, the same pin at the end of its inverter chain,
-       whose third inverter slid off the macro, and 3.433 ns on the
-       fifteenth pass's, with the chains along an L-shaped way (met; every
-       stage but the root mux is over its own budget), 3.460 ns on the
-       sixteenth pass's, and 3.506 ns on the seventeenth pass's, at
-       avg_mem[2]'s clk1 behind a balance pad that the ECO stage's second
-       round added (open, listed as clk_core_insertion), with the insertion
-       split by stage against the budget (runs/fourth-pass.rst,
-       runs/clock-insertion.rst, runs/sixth-pass.rst, runs/eighth-pass.rst,
-       runs/tenth-pass.rst, runs/rc-corners.rst, runs/eleventh-pass.rst,
-       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
-       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst,
-       runs/sixteenth-pass.rst, runs/seventeenth-pass.rst)
+     - clock report on the routed database in functional mode, with the
+       insertion split by stage against the budget: 3.498 ns at ss with
+       OCV on the eighteenth pass, at ct_mem[1]'s clk0 (met). Every stage
+       but the root mux is over its own budget, and the spare takes it up
+       (runs/eighteenth-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -196,25 +173,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        put flops 0.8 to 1.6 ns late.
      - The three muxes stand together in the hub on matched scan_clk routes.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
-     - clock report in shift mode: scan_clk skew 0.700 ns at ss on the
-       first routed database (runs/first-pass.rst), 0.494 ns on the third
-       pass's, 0.459 ns on the fourth pass's, 0.500 ns on the fifth pass's
-       0.441 ns on the sixth and seventh passes', 0.562 ns on the eighth
-       pass's, whose earliest sinks sat on leaves that the balance left
-       unpadded, 0.475 ns on the tenth's on the typical RC, after the ECO
-       stage padded them, and 0.586 ns on the eleventh's on the kit's
-       maximum RC, where clk_core's own skew is 0.586 ns, and 0.433 ns on
-       the twelfth pass's on the maximum RC (met there), 0.589 ns on the
-       thirteenth pass's, 0.577 ns on the fourteenth pass's, whose latest
-       sink is ct_mem[1]'s clk0, 0.444 ns on the fifteenth pass's,
-       0.452 ns on the sixteenth pass's, and 0.522 ns on the seventeenth
-       pass's, whose latest sinks are avg_mem[2]'s padded clk1 and
-       ct_mem[1]'s clk0 (runs/fourth-pass.rst, runs/sixth-pass.rst,
-       runs/eighth-pass.rst, runs/tenth-pass.rst, runs/eleventh-pass.rst,
-       runs/twelfth-pass.rst, runs/thirteenth-pass.rst,
-       runs/fourteenth-pass.rst, runs/fifteenth-pass.rst,
-       runs/sixteenth-pass.rst, runs/seventeenth-pass.rst): open, listed
-       as scan_clk_skew
+     - clock report in shift mode: scan_clk skew 0.452 ns at ss on the
+       eighteenth pass (met), after the ECO stage padded the clk_host tree
+       whole and the early clk_core leaves with their neighbours on the
+       shift arrivals of the routed extraction (runs/eighteenth-pass.rst)
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against

@@ -10,7 +10,7 @@ for scan shift. Both name only ports and leaf pins, so they read the same on
 the flat netlist and on the routed layout. The ports and registers are
 described in Limpet-CSP interface.
 
-The clock insertion table below comes from the seventeenth pass (65325ba)
+The clock insertion table below comes from the eighteenth pass (eb2cc72)
 and its hand-off views, made with ``make views`` from that build's final
 database. The pin positions, the clock pin loads, the models' clock tree
 paths, the IR drop and the diode count come from the eleventh pass
@@ -210,38 +210,38 @@ input.
    * - clk_core
      - func
      - 8,100
-     - 3.050 / 3.168 / 3.506 ns
-     - 1.120 / 1.176 / 1.328 ns
+     - 3.046 / 3.167 / 3.498 ns
+     - 1.120 / 1.176 / 1.322 ns
    * - clk_cfg
      - func
      - 827
-     - 3.393 / 3.472 / 3.601 ns
+     - 3.393 / 3.471 / 3.601 ns
      - 1.250 / 1.284 / 1.323 ns
    * - clk_host
      - func
      - 87
-     - 3.409 / 3.443 / 3.505 ns
-     - 1.251 / 1.261 / 1.279 ns
+     - 3.627 / 3.660 / 3.722 ns
+     - 1.329 / 1.339 / 1.356 ns
    * - scan_clk
      - shift
      - 9,014
-     - 3.876 / 4.059 / 4.399 ns
-     - 1.417 / 1.482 / 1.634 ns
+     - 3.939 / 4.061 / 4.391 ns
+     - 1.426 / 1.483 / 1.628 ns
 
-These figures come from the seventeenth pass (runs/seventeenth-pass.rst,
-65325ba), on the maximum RC at ss and the minimum at ff. The
+These figures come from the eighteenth pass (runs/eighteenth-pass.rst,
+eb2cc72), on the maximum RC at ss and the minimum at ff. The
 neighbours' trees must match the mean column of their own clock. Port
 budgets count from the mean clock arrival at the block's registers, so a
 neighbour whose registers see the clock at the same time sees the budgets
 below unchanged, and any difference comes off one side of every path
-across the boundary. In the seventeenth pass clk_host's tree comes 0.275 ns
+across the boundary. In the eighteenth pass clk_host's tree comes 0.493 ns
 after clk_core's on average at ss, since the balance pads every branch
-towards the latest clk_core sink. clk_core's maximum at ss is 3.506 ns,
-over the 3.5 ns limit at avg_mem[2]'s clk1 (open).
-Skew is 0.455 ns in clk_core at ss (limit 0.6 ns), 0.208 and 0.096 ns in
-clk_cfg and clk_host, and 0.522 ns in scan_clk in shift (limit 0.5 ns,
-open), and the five gate outputs lie within 0.181 ns of one another at
-ss.
+towards the latest clk_core sink and the ECO stage pads the clk_host tree
+whole for scan_clk's skew. clk_core's maximum at ss is 3.498 ns, at
+ct_mem[1]'s clk0. Skew is 0.452 ns in clk_core at ss (limit 0.6 ns), 0.209
+and 0.095 ns in clk_cfg and clk_host, and 0.452 ns in scan_clk in shift
+(limit 0.5 ns), and the five gate outputs lie within 0.181 ns of one
+another at ss.
 
 The clock pins' nets at ss on the eleventh pass's views' SPEF: clk_core drives 0.044 pF,
 its first trunk inverter 20 um from the pin (0.139 ns of slew there behind
@@ -638,5 +638,5 @@ stage gives every such pin over 0.45 ns on its extraction of the routed
 database a buffer of its own, where a free site lies within 100 um of the
 pin, and the pins are measured after sign-off on sign-off's own extraction
 in both modes (``tests/macro_slew``, run by
-``make signoff``). In the seventeenth pass the worst was 0.447 ns (addr1[7]
+``make signoff``). In the eighteenth pass the worst was 0.449 ns (addr1[7]
 of ct_mem[0]) and no pin was over 0.5 ns.

@@ -503,8 +503,8 @@ and ff and the mode's SDC, and reports the worst slew at every addr0, addr1
 and wmask0 pin of the ten macros against 0.5 ns, the bound of the
 integration notes. A missing database or SPEF, or no such pin, fails the
 run, and with SLEW_LIMIT=0.3 it failed on the seventeenth pass's layout. On
-that layout it passed in both modes: 0.447 ns worst, at ct_mem[0]'s
-addr1[7].
+the eighteenth pass's layout it passed in both modes: 0.449 ns worst, at
+ct_mem[0]'s addr1[7].
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
