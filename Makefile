@@ -32,7 +32,7 @@ all: gds views
 
 # KIT VIEWS
 kit: $(BUILD)/stamp/kit
-$(BUILD)/stamp/kit: flow/kit.sh flow/sram_gate_area.py FORCE
+$(BUILD)/stamp/kit: flow/kit.sh FORCE
 	$(call stamp,kit)
 $(BUILD)/kit/.done: $(BUILD)/stamp/kit
 	flow/kit.sh $(BUILD)/kit

@@ -71,7 +71,8 @@ if {[sta::worst_slack -min] < $hold_margin_route} {
 }
 
 # ANTENNAS
-# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets into them are protected too. Three passes,
+# The SRAM inputs carry a gate area of 0.06 um2 in the run-time LEF, which stands for the macro's inner wiring that the
+# abstract leaves out, so nets into them are protected too. Three passes,
 # because in the build of 5d97b63 the fourth and fifth passes raised the nets over the ratio from 14 to 32 and the
 # route after the fifth had not ended in 40 minutes. The detailed-route stage has its own antenna round.
 repair_antennas -iterations 3 -ratio_margin $antenna_margin

@@ -7,15 +7,25 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
 mkdir -p "$out"
 
 for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
-    # The kit's abstract has no antenna data. Each input gets the gate area that its net reaches in the macro's own
-    # netlist (0.6 um2 at a data, address or select pin, 0.222 um2 at a clock pin), so that antenna repair and the
-    # antenna check see the macro's inputs as they are drawn. Its inner wiring is not in the abstract and is left out.
-    python3 flow/sram_gate_area.py "$sram/spice/$macro.spice" "$macro" >"$out/$macro.gate_area"
-    awk 'NR == FNR { area[$1] = $2; next }
-         $1 == "PIN" { pin = $2 }
-         { print }
-         /DIRECTION INPUT ;/ { if (!(pin in area)) exit 1; print "      ANTENNAGATEAREA " area[pin] " ;" }' \
-        "$out/$macro.gate_area" "$sram/lef/$macro.lef" >"$out/$macro.lef"
+    # The kit's abstract has no antenna data, and it leaves out the macro's inner wiring, which the GDS joins to each
+    # pin. Every input pin that has no gate area gets 0.06 um2, a tenth of what the macro's netlist puts behind a data
+    # pin, so that antenna repair and the antenna check protect the nets into the macro with room for that wiring.
+    awk -v area=0.06 '
+        function flush(    i) {
+            for (i = 1; i <= n; i++) {
+                print held[i]
+                if (i == direction && !gate) print "      ANTENNAGATEAREA " area " ;"
+            }
+            n = 0
+        }
+        $1 == "PIN" { inpin = 1; pin = $2; n = 0; direction = 0; gate = 0 }
+        !inpin { print; next }
+        { held[++n] = $0 }
+        /DIRECTION INPUT ;/ { direction = n }
+        /ANTENNAGATEAREA/ { gate = 1 }
+        $1 == "END" && $2 == pin { flush(); inpin = 0 }
+        END { if (inpin) exit 1 }' \
+        "$sram/lef/$macro.lef" >"$out/$macro.lef"
     inputs=$(grep -c 'DIRECTION INPUT' "$out/$macro.lef")
     added=$(grep -c 'ANTENNAGATEAREA' "$out/$macro.lef")
     test "$inputs" -gt 0 && test "$inputs" -eq "$added"
