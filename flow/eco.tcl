@@ -106,11 +106,59 @@ puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_s
 
 set core_times [lmap sink $core_arrivals {lindex $sink 1}]
 set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
+
+# SRAM INPUTS OVER THE ANTENNA RATIO
+# Each SRAM input carries a gate area of 0.06 um2 in the run-time LEF, for the macro's inner wiring that its abstract
+# leaves out, so a long wire into the pin breaks the ratio where diodes cannot mend it: in the nineteenth pass's
+# detailed-route stage, 22 diodes left ct_mem[0]'s addr1[8] at a met4 side-area ratio of 15,081 against 4,026. Such
+# a pin gets a buffer of its own at the free place nearest to it, as a slow pin does, so the long wire ends at the
+# buffer's input, whose gate the diodes can protect, and the macro sees a short wire. The pins are read from
+# check_antennas on the routed wires that the round starts from.
+proc antenna_macro_pins {report_file} {
+    set block [ord::get_db_block]
+    set pins {}
+    set in [open $report_file]
+    set net NULL
+    set take 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "ECO: net $name of the antenna report not found"
+            }
+            set take 0
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name term master]} {
+            set take 0
+            if {[string match sky130_sram_* $master]} {
+                set iterm ""
+                foreach candidate [$net getITerms] {
+                    if {[[$candidate getMTerm] getName] eq $term && [[$candidate getInst] getName] eq $inst_name} {
+                        set iterm $candidate
+                    }
+                }
+                if {$iterm eq ""} {
+                    error "ECO: pin $inst_name/$term of the antenna report not found on [$net getName]"
+                }
+                set take 1
+            }
+        } elseif {$take && [string match *VIOLATED* $line]} {
+            lappend pins $iterm
+            set take 0
+        }
+    }
+    close $in
+    return $pins
+}
+set antenna_violations [check_antennas -report_file $reports/antenna_in.rpt]
+set antenna_pins [antenna_macro_pins $reports/antenna_in.rpt]
+puts [format "ECO: %d nets over the antenna ratio, %d of them at SRAM inputs" $antenna_violations \
+    [llength $antenna_pins]]
+
 # A round that pads early leaves (ECO_SHIFT) always goes on, since the skew of scan_clk spans all three clocks.
 set pad_round [expr {[info exists ::env(ECO_SHIFT)] && $::env(ECO_SHIFT) ne ""}]
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $slow_pins] == 0 && [llength $late_sinks] == 0 &&
-    $core_spread <= $eco_clock_spread && !$pad_round} {
-    puts "ECO: no timing or electrical miss on the routed database, nothing changed"
+    $core_spread <= $eco_clock_spread && [llength $antenna_pins] == 0 && !$pad_round} {
+    puts "ECO: no timing, electrical or SRAM antenna miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
 }
@@ -904,6 +952,31 @@ foreach slow $slow_pins {
 }
 puts $report [format "%d pins over %.2f ns, %d buffered, %d left" [llength $slow_pins] $macro_slew_target \
     [expr {[llength $slow_pins] - $pins_left}] $pins_left]
+close $report
+
+# BUFFERS AT SRAM INPUTS OVER THE ANTENNA RATIO
+# A pin that the slow-pin buffers above have already put on a short net of its own is left to the antenna round.
+set report [open $reports/antenna_pins.rpt w]
+set antenna_left 0
+foreach iterm $antenna_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[string match "eco${round}_macro_net_*" [[$iterm getNet] getName]]} {
+        puts $report [format "%-45s already buffered for slew" $name]
+        continue
+    }
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $macro_pin_buffer] [incr pin_buffers]]
+    if {$buffer eq ""} {
+        incr antenna_left
+        puts $report [format "%-45s left: no free site within %.0f um" $name $macro_buffer_reach]
+        continue
+    }
+    set box [$buffer getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
+    lappend buffered $buffer
+    puts $report [format "%-45s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}]]
+}
+puts $report [format "%d SRAM inputs over the antenna ratio, %d left" [llength $antenna_pins] $antenna_left]
 close $report
 
 # HOLD
