@@ -1,10 +1,20 @@
 #!/bin/sh
-# Run-time copies of the SRAM views that the flow needs changed.
+# Run-time copies of the kit's views that the flow needs changed.
 set -eu
 
 out=$1
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 mkdir -p "$out"
+
+# The kit's diode cell states a gate area of 0.4347 um2 on its DIODE pin, which has no gate. check_antennas and
+# repair_antennas then count each diode as a gate as well as a diffusion, so a diode lowers a net's ratio besides
+# raising its limit, and a net that they pass can break the rule in the GDS: on the nineteenth pass's final layout,
+# 85 nets that passed with the kit's view broke it with this copy. The copy drops that one line, and the pin keeps its
+# diffusion area. Every input pin of every other cell has a gate area in the kit's view.
+awk '$1 == "MACRO" { macro = $2 } !(macro == "sky130_fd_sc_hd__diode_2" && $1 == "ANTENNAGATEAREA") { print }' \
+    "$cells" >"$out/sky130_fd_sc_hd.lef"
+test $(($(grep -c ANTENNAGATEAREA "$cells") - $(grep -c ANTENNAGATEAREA "$out/sky130_fd_sc_hd.lef"))) -eq 1
 
 for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
     # The kit's abstract has no antenna data, and it leaves out the macro's inner wiring, which the GDS joins to each

@@ -3,7 +3,7 @@ set build $::env(BUILD)
 set kit_dir $build/kit
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+set cell_lef $kit_dir/sky130_fd_sc_hd.lef  ;# the run-time copy of flow/kit.sh
 set lib_ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_ff $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
