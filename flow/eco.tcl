@@ -107,14 +107,16 @@ puts [format "ECO: %d clk_core sinks at or after %.2f ns at ss" [llength $late_s
 set core_times [lmap sink $core_arrivals {lindex $sink 1}]
 set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
 
-# SRAM INPUTS OVER THE ANTENNA RATIO
-# Each SRAM input carries a gate area of 0.06 um2 in the run-time LEF, for the macro's inner wiring that its abstract
-# leaves out, so a long wire into the pin breaks the ratio where diodes cannot mend it: in the nineteenth pass's
-# detailed-route stage, 22 diodes left ct_mem[0]'s addr1[8] at a met4 side-area ratio of 15,081 against 4,026. Such
-# a pin gets a buffer of its own at the free place nearest to it, as a slow pin does, so the long wire ends at the
-# buffer's input, whose gate the diodes can protect, and the macro sees a short wire. The pins are read from
-# check_antennas on the routed wires that the round starts from.
-proc antenna_macro_pins {report_file} {
+# INPUTS OVER THE ANTENNA RATIO
+# The antenna repair's diodes raise a net's limit by their diffusion alone (400 per um2 on met2 to met4), so a long
+# wire into a small gate is past their reach: in the nineteenth pass's detailed-route stage, 22 diodes left ct_mem[0]'s
+# addr1[8], whose run-time LEF gives 0.06 um2 of gate area for the macro's inner wiring, at a met4 side-area ratio
+# of 15,081 against 4,026. Each input that check_antennas finds over the ratio on the routed wires that the round
+# starts from gets a buffer of its own at the free place nearest to it, as a slow SRAM pin does. The long wire then
+# ends at the buffer's input, a gate of 0.7425 um2 (buf_8) in place of 0.06 um2 at an SRAM input or 0.159 um2 at a
+# flop's data input, and the pin sees a short wire. Clock pins and diodes are left to the antenna round.
+set antenna_buffer sky130_fd_sc_hd__buf_8
+proc antenna_input_pins {report_file} {
     set block [ord::get_db_block]
     set pins {}
     set in [open $report_file]
@@ -128,19 +130,17 @@ proc antenna_macro_pins {report_file} {
             }
             set take 0
         } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name term master]} {
-            set take 0
-            if {[string match sky130_sram_* $master]} {
-                set iterm ""
-                foreach candidate [$net getITerms] {
-                    if {[[$candidate getMTerm] getName] eq $term && [[$candidate getInst] getName] eq $inst_name} {
-                        set iterm $candidate
-                    }
+            set iterm ""
+            foreach candidate [$net getITerms] {
+                if {[[$candidate getMTerm] getName] eq $term && [[$candidate getInst] getName] eq $inst_name} {
+                    set iterm $candidate
                 }
-                if {$iterm eq ""} {
-                    error "ECO: pin $inst_name/$term of the antenna report not found on [$net getName]"
-                }
-                set take 1
             }
+            if {$iterm eq ""} {
+                error "ECO: pin $inst_name/$term of the antenna report not found on [$net getName]"
+            }
+            set take [expr {![string match *diode* $master] && [$net getSigType] ne "CLOCK" &&
+                            [$iterm isInputSignal]}]
         } elseif {$take && [string match *VIOLATED* $line]} {
             lappend pins $iterm
             set take 0
@@ -150,15 +150,15 @@ proc antenna_macro_pins {report_file} {
     return $pins
 }
 set antenna_violations [check_antennas -report_file $reports/antenna_in.rpt]
-set antenna_pins [antenna_macro_pins $reports/antenna_in.rpt]
-puts [format "ECO: %d nets over the antenna ratio, %d of them at SRAM inputs" $antenna_violations \
+set antenna_pins [antenna_input_pins $reports/antenna_in.rpt]
+puts [format "ECO: %d nets over the antenna ratio, %d inputs over it to buffer" $antenna_violations \
     [llength $antenna_pins]]
 
 # A round that pads early leaves (ECO_SHIFT) always goes on, since the skew of scan_clk spans all three clocks.
 set pad_round [expr {[info exists ::env(ECO_SHIFT)] && $::env(ECO_SHIFT) ne ""}]
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && [llength $slow_pins] == 0 && [llength $late_sinks] == 0 &&
     $core_spread <= $eco_clock_spread && [llength $antenna_pins] == 0 && !$pad_round} {
-    puts "ECO: no timing, electrical or SRAM antenna miss on the routed database, nothing changed"
+    puts "ECO: no timing, electrical or antenna miss on the routed database, nothing changed"
     write_db $::env(ECO_OUT)
     exit
 }
@@ -423,7 +423,7 @@ proc insert_buffer {spans net driver master index} {
 # macro, 426 um away, and the pin's slew rose from 0.601 to 1.148 ns. Rows are searched 40 up and down (109 um), so
 # that the mouth of such a strip, about 86 um from the pins at its middle, is in reach.
 set macro_buffer_reach 100.0
-proc insert_pin_buffer {spans iterm master index} {
+proc insert_pin_buffer {spans iterm master index {kind macro}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set box [$iterm getBBox]
@@ -440,11 +440,11 @@ proc insert_pin_buffer {spans iterm master index} {
         return ""
     }
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master eco${::round}_macro_buffer_$index]
+    set buffer [odb::dbInst_create $block $master eco${::round}_${kind}_buffer_$index]
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block eco${::round}_macro_net_$index]
+    set out [odb::dbNet_create $block eco${::round}_${kind}_net_$index]
     $iterm disconnect
     $iterm connect $out
     [$buffer findITerm A] connect $net
@@ -954,29 +954,31 @@ puts $report [format "%d pins over %.2f ns, %d buffered, %d left" [llength $slow
     [expr {[llength $slow_pins] - $pins_left}] $pins_left]
 close $report
 
-# BUFFERS AT SRAM INPUTS OVER THE ANTENNA RATIO
-# A pin that the slow-pin buffers above have already put on a short net of its own is left to the antenna round.
+# BUFFERS AT INPUTS OVER THE ANTENNA RATIO
+# An SRAM pin that the slow-pin buffers above have already put on a short net of its own is left to the antenna round.
 set report [open $reports/antenna_pins.rpt w]
 set antenna_left 0
+set antenna_buffers 0
 foreach iterm $antenna_pins {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[string match "eco${round}_macro_net_*" [[$iterm getNet] getName]]} {
-        puts $report [format "%-45s already buffered for slew" $name]
+        puts $report [format "%-60s already buffered for slew" $name]
         continue
     }
-    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $macro_pin_buffer] [incr pin_buffers]]
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $antenna_buffer] [incr antenna_buffers] \
+        antenna]
     if {$buffer eq ""} {
         incr antenna_left
-        puts $report [format "%-45s left: no free site within %.0f um" $name $macro_buffer_reach]
+        puts $report [format "%-60s left: no free site within %.0f um" $name $macro_buffer_reach]
         continue
     }
     set box [$buffer getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
     lappend buffered $buffer
-    puts $report [format "%-45s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
+    puts $report [format "%-60s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}]]
 }
-puts $report [format "%d SRAM inputs over the antenna ratio, %d left" [llength $antenna_pins] $antenna_left]
+puts $report [format "%d inputs over the antenna ratio, %d left" [llength $antenna_pins] $antenna_left]
 close $report
 
 # HOLD
