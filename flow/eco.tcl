@@ -421,8 +421,10 @@ proc insert_buffer {spans net driver master index} {
 # macro_buffer_reach from the pin. A pin on a face towards the core edge looks onto a wiring strip without rows: in a
 # trial on the sixteenth pass's database the nearest free place to addr0[0] on ct_mem[0]'s west face lay beyond the
 # macro, 426 um away, and the pin's slew rose from 0.601 to 1.148 ns. Rows are searched 40 up and down (109 um), so
-# that the mouth of such a strip, about 86 um from the pins at its middle, is in reach.
-set macro_buffer_reach 100.0
+# that the mouth of such a strip, about 86 um from the pins at its middle, is in reach. The antenna diodes take sites
+# there too: in the nineteenth pass the nearest free place to ct_mem[0]'s addr0[0] lay 116 um away, a reach of
+# 100 um left the pin at 0.501 ns, and its driver was a buf_12 about 840 um away.
+set macro_buffer_reach 120.0
 proc insert_pin_buffer {spans iterm master index {kind macro}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
