@@ -512,6 +512,11 @@ the block, so a chip net that ends on a block input can break the antenna
 rule in the GDS while the chip's antenna check passes. The chip's antenna
 repair must treat every block input as a gate.
 
+Inside the block, the eighteenth pass's GDS breaks the antenna rule on nine
+nets that check_antennas passed, counted on the drawn metal and gates
+(Runs, nineteenth pass). Its GDS is not fit to hand off until a
+later pass closes them.
+
 Views
 -----
 
