@@ -55,9 +55,10 @@ just got a slew buffer, and 40 found no free place within 120 um: 39 data
 inputs of the averaging macros (17 on avg_mem[5], 8 on avg_mem[1], 5 each
 on avg_mem[3] and avg_mem[7], 2 each on avg_mem[4] and avg_mem[6]) and one
 of ct_mem[0]. Those pins lie on the face of each averaging macro towards
-the die's edge: avg_mem[5]'s din0[8] is at y = 45.2 um, and the strip of
-44.7 um between that macro and the core's edge has no rows, so neither a
-diode nor a buffer can go beside the pin.
+the die's edge: avg_mem[5]'s din0[8] is at y = 45.2 um, and the 44.7 um
+between that macro and the die's south edge hold no row and no cell along
+the macro's width (read on the routed database), so neither a diode nor a
+buffer can go beside the pin.
 
 The round's route ended at 2 violations. check_antennas then found 48
 nets over the ratio (55 pins), and the antenna round added 555 diodes on 73
