@@ -570,11 +570,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 15 (first route), 51 (antenna round), 2 and 2 (ECO rounds 1 and 2), 2 (hold stage), 0 after the final stage's jog repair (sign-off), 0 (kit deck)
      - 693,920
-   * - twentieth pass: make signoff of 16574b3 from a clean clone to detailed route, then of 981a89a (flow of e7d9e86) from the ECO stage, 14 threads, stopped in ECO round 1 (twentieth-pass.rst)
-     - ECO round 1, stopped
-     - +0.789 (routed extraction)
+   * - twentieth pass: make signoff of 16574b3 from a clean clone to detailed route, then of 981a89a (flow of e7d9e86) from the ECO stage, 14 threads, stopped in ECO round 2 (twentieth-pass.rst)
+     - ECO round 2, stopped
+     - +0.959 (ECO round 1's extraction)
      - 0.00
-     - +0.058 (routed extraction)
+     - +0.011 (ECO round 1's extraction)
      - 0
-     - 18 (first route), 56 (antenna round), 2 (ECO round 1's route), 152 in its antenna round when stopped
+     - 18 (first route), 56 (antenna round), 12 (ECO round 1); 22 nets over the antenna ratio after ECO round 1
      - not reported

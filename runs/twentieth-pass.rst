@@ -11,9 +11,8 @@ input over the ratio, and its pin buffer reach of 120 um) and ``make
 signoff`` ran again from the ECO stage, whose inputs alone had changed
 (the clone came to 981a89a, whose flow is that of e7d9e86). Every stage up
 to detailed route ran once, at 16574b3, and its inputs are those of
-e7d9e86. The run was stopped in the ECO stage's first round, in the route
-after its antenna round, so that the work could be committed: this pass has
-no final layout and no sign-off.
+e7d9e86. The run was stopped in the ECO stage's second round, so that the
+work could be committed: this pass has no final layout and no sign-off.
 
 Placement and global route
 --------------------------
@@ -62,8 +61,19 @@ buffer can go beside the pin.
 
 The round's route ended at 2 violations. check_antennas then found 48
 nets over the ratio (55 pins), and the antenna round added 555 diodes on 73
-nets. Its route restarted from 4,491 violations and stood at 152 after
-iteration 7, when the run was stopped.
+nets. Its route restarted from 4,491 violations and ended at 12, and 22
+nets were left over the ratio: 21 at SRAM inputs (20 on met4) and one at
+a cell input (met1).
+
+ECO stage, second round
+-----------------------
+
+The first round's extraction gave setup +0.959 ns, hold +0.011 ns and 45
+slew misses. The round buffered all 5 SRAM pins over 0.45 ns. Of the 22
+inputs over the antenna ratio, 20 found no free place within 120 um: 19
+data inputs on the averaging macros' outer faces (6 on avg_mem[5], 5 each
+on avg_mem[1] and avg_mem[7], 2 on avg_mem[4], 1 on avg_mem[3]) and one on
+ct_mem[1]. The run was stopped in this round, before its route.
 
 Trial: taking the net's diodes out
 ----------------------------------
