@@ -378,19 +378,43 @@ proc cut_row_span {row x0 x1} {
     }
     return 1
 }
+#
+# The strip keeps a band of rows along the macro's face, pin_rows rows deep in front of a top or bottom face and
+# pin_columns wide beside a side face, under a hard placement blockage. The placer and the timing repairs leave it
+# empty, and the global-route stage removes the blockage before its antenna repair, so that the antenna diodes and
+# the ECO stage's pin buffers for that face's inputs stand beside the pins. An SRAM input holds 0.06 um2 of gate, so
+# with no diode or driver near it about 14 um of met3 or met4 breaks the ratio of 400; in the twentieth pass 39 data
+# inputs on the averaging macros' outer faces had no row within 120 um (runs/twentieth-pass.rst).
 set strips {}
+set pin_bands {}
 set reach [expr {round($edge_reach * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
+set band_depth [expr {round($pin_rows * 2.72 * $dbu)}]
+set band_width [expr {round($pin_columns * $dbu)}]
 foreach inst [concat $avg $ct] {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y0 [expr {[$box yMin] - $halo}]
     set y1 [expr {[$box yMax] + $halo}]
-    if {[$box yMin] - [$core yMin] < $reach} { lappend strips [list $x0 [$core yMin] $x1 $y0] }
-    if {[$core yMax] - [$box yMax] < $reach} { lappend strips [list $x0 $y1 $x1 [$core yMax]] }
-    if {[$box xMin] - [$core xMin] < $reach} { lappend strips [list [$core xMin] $y0 $x0 $y1] }
-    if {[$core xMax] - [$box xMax] < $reach} { lappend strips [list $x1 $y0 [$core xMax] $y1] }
+    if {[$box yMin] - [$core yMin] < $reach} {
+        set edge [expr {[$core yMin] + ((max($y0 - $band_depth, [$core yMin]) - [$core yMin]) / 2720) * 2720}]
+        lappend strips [list $x0 [$core yMin] $x1 $edge]
+        lappend pin_bands [list $x0 $edge $x1 $y0]
+    }
+    if {[$core yMax] - [$box yMax] < $reach} {
+        set edge [expr {[$core yMin] + int(ceil((min($y1 + $band_depth, [$core yMax]) - [$core yMin]) / 2720.0)) * 2720}]
+        lappend strips [list $x0 $edge $x1 [$core yMax]]
+        lappend pin_bands [list $x0 $y1 $x1 $edge]
+    }
+    if {[$box xMin] - [$core xMin] < $reach} {
+        lappend strips [list [$core xMin] $y0 [expr {max($x0 - $band_width, [$core xMin])}] $y1]
+        lappend pin_bands [list [expr {max($x0 - $band_width, [$core xMin])}] $y0 $x0 $y1]
+    }
+    if {[$core xMax] - [$box xMax] < $reach} {
+        lappend strips [list [expr {min($x1 + $band_width, [$core xMax])}] $y0 [$core xMax] $y1]
+        lappend pin_bands [list $x1 $y0 [expr {min($x1 + $band_width, [$core xMax])}] $y1]
+    }
 }
 # A channel between two macros stacked one above the other, nearer than the same reach, carries wires only as well.
 # Under the corner-turn macros the placer filled it with input and repair cells despite its soft blockage, and the
@@ -420,6 +444,13 @@ foreach strip $strips {
 }
 puts "edge channels: [llength $strips], row pieces cut: $cut"
 tapcell -tapcell_master $tap_cell -distance 14
+# The pin bands' blockages are the only hard placement blockages of the flow; flow/groute.tcl finds them by that.
+foreach band $pin_bands {
+    lassign $band bx0 by0 bx1 by1
+    if {$bx1 <= $bx0 || $by1 <= $by0} continue
+    odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+}
+puts "pin bands: [llength $pin_bands]"
 
 # CLOCK HUB
 # The three root muxes and the five regional gates stand side by side at the hub, fixed through global placement, so that the

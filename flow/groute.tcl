@@ -75,6 +75,17 @@ if {[sta::worst_slack -min] < $hold_margin_route} {
 # abstract leaves out, so nets into them are protected too. Three passes,
 # because in the build of 5d97b63 the fourth and fifth passes raised the nets over the ratio from 14 to 32 and the
 # route after the fifth had not ended in 40 minutes. The detailed-route stage has its own antenna round.
+#
+# The pin bands in the edge strips (flow/floorplan.tcl) are opened first: their hard blockages kept the placer and
+# the repairs out, and the diodes for the macro faces towards the die's edge go there.
+set opened 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+}
+puts "pin bands opened: $opened"
 repair_antennas -iterations 3 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt

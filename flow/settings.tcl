@@ -49,6 +49,8 @@ set arrangement [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : 
 set face_channel 35.0     ;# wiring strip, without rows, in front of a macro face that looks at the core edge
 set edge_reach 60.0       ;# a macro nearer the core edge than this has its strip's rows cut away
 set row_min_width 14.0    ;# shortest row piece kept, the tap pitch
+set pin_rows 2            ;# rows kept along a macro face in an edge strip, for antenna diodes and pin buffers
+set pin_columns 15.0      ;# width kept beside a side face in an edge strip, over the shortest row piece
 set ct_column 100.0       ;# logic column between the two corner-turn macros of the east and upright arrangements
 set row_end_gap 35.0      ;# upright: end macro of a row to the core edge
 set row_inner_gap 52.0    ;# upright: between neighbouring macros of a row
