@@ -445,12 +445,40 @@ foreach strip $strips {
 puts "edge channels: [llength $strips], row pieces cut: $cut"
 tapcell -tapcell_master $tap_cell -distance 14
 # The pin bands' blockages are the only hard placement blockages of the flow; flow/groute.tcl finds them by that.
+# Each covers one row between two taps, since a tap under a blockage fails the legalizer's check that every cell
+# stands on a row (DPL-0004).
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set box [$inst getBBox]
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set band_blockages 0
 foreach band $pin_bands {
     lassign $band bx0 by0 bx1 by1
-    if {$bx1 <= $bx0 || $by1 <= $by0} continue
-    odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ry0 [$box yMin]
+        set ry1 [$box yMax]
+        if {$ry0 < $by0 || $ry1 > $by1} continue
+        set x0 [expr {max($bx0, [$box xMin])}]
+        set x1 [expr {min($bx1, [$box xMax])}]
+        if {$x1 <= $x0} continue
+        set cuts [expr {[dict exists $taps $ry0] ? [lsort -integer -index 0 [dict get $taps $ry0]] : {}}]
+        foreach cut [concat $cuts [list [list $x1 $x1]]] {
+            lassign $cut a b
+            if {$b <= $x0} continue
+            if {min($a, $x1) > $x0} {
+                odb::dbBlockage_create $block $x0 $ry0 [expr {min($a, $x1)}] $ry1
+                incr band_blockages
+            }
+            set x0 [expr {max($x0, $b)}]
+            if {$x0 >= $x1} break
+        }
+    }
 }
-puts "pin bands: [llength $pin_bands]"
+puts "pin bands: [llength $pin_bands], under $band_blockages blockages between taps"
 
 # CLOCK HUB
 # The three root muxes and the five regional gates stand side by side at the hub, fixed through global placement, so that the
