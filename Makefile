@@ -101,7 +101,7 @@ $(BUILD)/5_shift.odb: $(BUILD)/stamp/shift $(BUILD)/5_cts.odb
 
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
 groute: $(BUILD)/5_1_groute.odb
-$(BUILD)/stamp/groute: flow/groute.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/shift FORCE
+$(BUILD)/stamp/groute: flow/groute.tcl flow/pin_buffer.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) $(BUILD)/stamp/shift FORCE
 	$(call stamp,groute)
 $(BUILD)/5_1_groute.odb: $(BUILD)/stamp/groute $(BUILD)/5_shift.odb
 	$(OPENROAD) -log $(BUILD)/5_1_groute.log flow/groute.tcl
@@ -120,7 +120,7 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/stamp/droute $(BUILD)/5_1_groute.odb
 eco: $(BUILD)/5_3_eco.odb
 # ECO=skip passes the routed database on unchanged, for a build that must reach sign-off within a working day.
 ECO ?= run
-$(BUILD)/stamp/eco: flow/eco.tcl flow/shift_arrivals.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) constraints/shift.sdc $(BUILD)/stamp/droute FORCE
+$(BUILD)/stamp/eco: flow/eco.tcl flow/pin_buffer.tcl flow/shift_arrivals.tcl flow/incremental.tcl flow/extract.tcl flow/rcx.tcl flow/timing.tcl flow/parasitics.tcl flow/settings.tcl $(SDC) constraints/shift.sdc $(BUILD)/stamp/droute FORCE
 	$(call stamp,eco $(ECO))
 ifeq ($(ECO),skip)
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamp/eco $(BUILD)/5_2_droute.odb

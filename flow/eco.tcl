@@ -7,6 +7,7 @@ set round $::env(ECO_ROUND)
 read_db $::env(ECO_IN)
 source flow/timing.tcl
 source flow/parasitics.tcl
+source flow/pin_buffer.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use
@@ -115,40 +116,7 @@ set core_spread [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min
 # starts from gets a buffer of its own at the free place nearest to it, as a slow SRAM pin does. The long wire then
 # ends at the buffer's input, a gate of 0.7425 um2 (buf_8) in place of 0.06 um2 at an SRAM input or 0.159 um2 at a
 # flop's data input, and the pin sees a short wire. Clock pins and diodes are left to the antenna round.
-set antenna_buffer sky130_fd_sc_hd__buf_8
-proc antenna_input_pins {report_file} {
-    set block [ord::get_db_block]
-    set pins {}
-    set in [open $report_file]
-    set net NULL
-    set take 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "ECO: net $name of the antenna report not found"
-            }
-            set take 0
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name term master]} {
-            set iterm ""
-            foreach candidate [$net getITerms] {
-                if {[[$candidate getMTerm] getName] eq $term && [[$candidate getInst] getName] eq $inst_name} {
-                    set iterm $candidate
-                }
-            }
-            if {$iterm eq ""} {
-                error "ECO: pin $inst_name/$term of the antenna report not found on [$net getName]"
-            }
-            set take [expr {![string match *diode* $master] && [$net getSigType] ne "CLOCK" &&
-                            [$iterm isInputSignal]}]
-        } elseif {$take && [string match *VIOLATED* $line]} {
-            lappend pins $iterm
-            set take 0
-        }
-    }
-    close $in
-    return $pins
-}
+# The buffer is antenna_buffer (flow/pin_buffer.tcl).
 set antenna_violations [check_antennas -report_file $reports/antenna_in.rpt]
 set antenna_pins [antenna_input_pins $reports/antenna_in.rpt]
 puts [format "ECO: %d nets over the antenna ratio, %d inputs over it to buffer" $antenna_violations \
@@ -251,16 +219,6 @@ proc worst_load_slew {net} {
     return $worst
 }
 
-# Occupied spans of each row, {y {xmin xmax ...}}, in database units.
-proc row_spans {} {
-    set spans {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    return $spans
-}
 
 # Row segments by their lower edge, {y {{xmin xmax} ...}}; rows stop at the macros' halos.
 proc row_segments {} {
@@ -322,38 +280,6 @@ proc stronger_masters {inst} {
     return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
 }
 
-# The free place nearest to a point for a cell of the given master, {x y orient} in database units, within
-# eco_buffer_rows rows of the point, or the given number of rows; rows stop at the macros' halos.
-proc free_place {spans x y master {rows ""}} {
-    if {$rows eq ""} {
-        set rows $::eco_buffer_rows
-    }
-    set best ""
-    set width [$master getWidth]
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        set row_y [$box yMin]
-        if {abs($row_y - $y) > $rows * [$box dy]} continue
-        set site [[$row getSite] getWidth]
-        set taken [lsort -integer -index 0 [lmap span [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}] {
-            lrange $span 0 1}]]
-        set start [$box xMin]
-        foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
-            lassign $span a b
-            set gap_end [expr {min($a, [$box xMax])}]
-            if {$gap_end - $start >= $width} {
-                set cx [expr {min(max($x - $width / 2, $start), $gap_end - $width)}]
-                set cx [expr {$start + (($cx - $start) / $site) * $site}]
-                set cost [expr {abs($cx + $width / 2 - $x) + abs($row_y - $y)}]
-                if {$best eq "" || $cost < [lindex $best 3]} {
-                    set best [list $cx $row_y [$row getOrient] $cost]
-                }
-            }
-            set start [expr {max($start, $b)}]
-        }
-    }
-    return [lrange $best 0 2]
-}
 
 # A buffer driving all of a net's loads. Behind a driver weaker than the buffer it goes to the free place nearest to
 # the driver, so that the weak cell drives only the buffer's input and the buffer the whole wire. In the thirteenth
@@ -417,42 +343,6 @@ proc insert_buffer {spans net driver master index} {
     return $buffer
 }
 
-# A buffer at the free place nearest to a macro pin, driving that pin alone, or none where that place is more than
-# macro_buffer_reach from the pin. A pin on a face towards the core edge looks onto a wiring strip without rows: in a
-# trial on the sixteenth pass's database the nearest free place to addr0[0] on ct_mem[0]'s west face lay beyond the
-# macro, 426 um away, and the pin's slew rose from 0.601 to 1.148 ns. Rows are searched 40 up and down (109 um), so
-# that the mouth of such a strip, about 86 um from the pins at its middle, is in reach. The antenna diodes take sites
-# there too: in the nineteenth pass the nearest free place to ct_mem[0]'s addr0[0] lay 116 um away, a reach of
-# 100 um left the pin at 0.501 ns, and its driver was a buf_12 about 840 um away.
-set macro_buffer_reach 120.0
-proc insert_pin_buffer {spans iterm master index {kind macro}} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set place [free_place $spans $px $py $master 40]
-    if {$place eq ""} {
-        return ""
-    }
-    lassign $place x y orient
-    set bx [expr {$x + [$master getWidth] / 2}]
-    set by [expr {$y + [$master getHeight] / 2}]
-    if {abs($bx - $px) + abs($by - $py) > $::macro_buffer_reach * $dbu} {
-        return ""
-    }
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master eco${::round}_${kind}_buffer_$index]
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block eco${::round}_${kind}_net_$index]
-    $iterm disconnect
-    $iterm connect $out
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    return $buffer
-}
 
 # A clock buffer at the free place nearest to the middle between a clock port's pin and its net's loads, driving
 # all the loads on a net of its own. The port keeps the first half of the wire. In the tenth pass clk_host's pin ran
@@ -939,7 +829,8 @@ foreach slow $slow_pins {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "ECO: no net on [get_full_name $pin]"
     }
-    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $macro_pin_buffer] [incr pin_buffers]]
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $macro_pin_buffer] eco${round}_macro \
+        [incr pin_buffers]]
     if {$buffer eq ""} {
         incr pins_left
         puts $report [format "%-45s %.3f ns, left: no free site within %.0f um" [get_full_name $pin] $before \
@@ -957,6 +848,45 @@ puts $report [format "%d pins over %.2f ns, %d buffered, %d left" [llength $slow
 close $report
 
 # BUFFERS AT INPUTS OVER THE ANTENNA RATIO
+# The antenna repair puts its diodes beside the breaking pin, so a pin whose diodes could not pass it has them on the
+# sites where its buffer belongs. After the twenty-first pass's global route, 392 diodes and 70 taps filled 40% of the
+# two pin-band rows under avg_mem[5], with 13 gaps a row wide enough for a buf_8, and 18 of that macro's inputs were
+# still over the ratio, at up to 21,282 on met4 (runs/twenty-first-pass.rst). The diodes on the pin's own net within antenna_clear_reach of the
+# pin are taken out before the buffer's place is sought. They stay on the long wire, which the buffer's input then
+# ends: its ratio against 0.7425 um2 of gate is under a twelfth of the ratio against 0.06 um2, and the driver's
+# diffusion alone gives its met4 a limit of at least 2,609, where each diode adds 174.
+# The antenna round after the route adds diodes where the wire still needs them.
+set antenna_clear_reach 20.0
+proc clear_own_diodes {iterm} {
+    global spans
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cleared 0
+    foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} continue
+        set dbox [$inst getBBox]
+        set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+        set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+        if {abs($dx - $px) + abs($dy - $py) > $::antenna_clear_reach * $dbu} continue
+        set row_y [$dbox yMin]
+        if {[dict exists $spans $row_y]} {
+            set kept {}
+            foreach span [dict get $spans $row_y] {
+                if {[lindex $span 2] ne $inst} {
+                    lappend kept $span
+                }
+            }
+            dict set spans $row_y $kept
+        }
+        odb::dbInst_destroy $inst
+        incr cleared
+    }
+    return $cleared
+}
 # An SRAM pin that the slow-pin buffers above have already put on a short net of its own is left to the antenna round.
 set report [open $reports/antenna_pins.rpt w]
 set antenna_left 0
@@ -967,18 +897,20 @@ foreach iterm $antenna_pins {
         puts $report [format "%-60s already buffered for slew" $name]
         continue
     }
-    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $antenna_buffer] [incr antenna_buffers] \
-        antenna]
+    set cleared [clear_own_diodes $iterm]
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $antenna_buffer] eco${round}_antenna \
+        [incr antenna_buffers]]
     if {$buffer eq ""} {
         incr antenna_left
-        puts $report [format "%-60s left: no free site within %.0f um" $name $macro_buffer_reach]
+        puts $report [format "%-60s left: no free site within %.0f um, %d own diodes taken out" $name \
+            $macro_buffer_reach $cleared]
         continue
     }
     set box [$buffer getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
     lappend buffered $buffer
-    puts $report [format "%-60s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}]]
+    puts $report [format "%-60s buffered at %.1f %.1f, %d own diodes taken out" $name \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $cleared]
 }
 puts $report [format "%d inputs over the antenna ratio, %d left" [llength $antenna_pins] $antenna_left]
 close $report

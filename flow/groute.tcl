@@ -86,6 +86,48 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 puts "pin bands opened: $opened"
+
+# An SRAM input holds 0.06 um2 of gate in the run-time LEF, and a diode raises the limit on met4 by only 174, so the
+# diodes pass only a short wire into it. In the twenty-first pass's first global route the repair's three passes left
+# 32 nets over the ratio, 31 of them at SRAM inputs (met4 ratios of 8,031 to 21,287 against 5,582 to 9,764), and
+# their diodes filled the pin band under avg_mem[5] with 392 cells, so that the ECO stage could not place buffers
+# there (runs/twenty-first-pass.rst). Each SRAM input over the ratio on the global route therefore gets a buffer of
+# its own at the free place nearest to it first, as in the ECO stage, and the diodes follow. Cell inputs are left to
+# the diodes, which find rows beside them.
+source flow/pin_buffer.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+check_antennas -report_file $reports/antenna_sram.rpt
+set spans [row_spans]
+global_route -start_incremental
+set sram_pins 0
+set sram_buffers 0
+set sram_placed 0
+set out [open $reports/antenna_sram_pins.rpt w]
+foreach iterm [antenna_input_pins $reports/antenna_sram.rpt] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    incr sram_pins
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $antenna_buffer] groute_antenna \
+        [incr sram_buffers]]
+    if {$buffer eq ""} {
+        puts $out [format "%-60s left: no free site within %.0f um" $name $macro_buffer_reach]
+        continue
+    }
+    incr sram_placed
+    set box [$buffer getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
+    puts $out [format "%-60s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}]]
+}
+puts $out "$sram_pins SRAM inputs over the antenna ratio, $sram_placed buffered"
+close $out
+puts "SRAM inputs over the antenna ratio: $sram_pins, $sram_placed buffered"
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+set_detail_padding
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt} message]} {
+    error "global route after the SRAM antenna buffers ends with overflow ($message)"
+}
 repair_antennas -iterations 3 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
