@@ -89,9 +89,9 @@ puts "pin bands opened: $opened"
 
 # An SRAM input holds 0.06 um2 of gate in the run-time LEF, and a diode raises the limit on met4 by only 174, so the
 # diodes pass only a short wire into it. In the twenty-first pass's first global route the repair's three passes left
-# 32 nets over the ratio, 31 of them at SRAM inputs (met4 ratios of 8,031 to 21,287 against 5,582 to 9,764), and
-# their diodes filled the pin band under avg_mem[5] with 392 cells, so that the ECO stage could not place buffers
-# there (runs/twenty-first-pass.rst). Each SRAM input over the ratio on the global route therefore gets a buffer of
+# 32 nets over the ratio, 31 of them at SRAM inputs (side-area ratios of 8,031 to 21,287 on met3 and met4), and
+# their diodes filled the pin band under avg_mem[5] with 392 cells, so that a trial of the ECO stage's buffers on that
+# database found no place within 120 um for 8 of that macro's 18 (runs/twenty-first-pass.rst). Each SRAM input over the ratio on the global route therefore gets a buffer of
 # its own at the free place nearest to it first, as in the ECO stage, and the diodes follow. Cell inputs are left to
 # the diodes, which find rows beside them.
 source flow/pin_buffer.tcl
