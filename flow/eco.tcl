@@ -849,13 +849,14 @@ close $report
 
 # BUFFERS AT INPUTS OVER THE ANTENNA RATIO
 # The antenna repair puts its diodes beside the breaking pin, so a pin whose diodes could not pass it has them on the
-# sites where its buffer belongs. After the twenty-first pass's global route, 392 diodes and 70 taps filled 40% of the
-# two pin-band rows under avg_mem[5], with 13 gaps a row wide enough for a buf_8, and 18 of that macro's inputs were
-# still over the ratio, at up to 21,282 on met4 (runs/twenty-first-pass.rst). The diodes on the pin's own net within antenna_clear_reach of the
-# pin are taken out before the buffer's place is sought. They stay on the long wire, which the buffer's input then
-# ends: its ratio against 0.7425 um2 of gate is under a twelfth of the ratio against 0.06 um2, and the driver's
-# diffusion alone gives its met4 a limit of at least 2,609, where each diode adds 174.
-# The antenna round after the route adds diodes where the wire still needs them.
+# sites where its buffer belongs. After the twenty-first pass's first global route, before that stage buffered the
+# SRAM inputs, 392 diodes and 70 taps filled 40% of the two pin-band rows under avg_mem[5], with 13 gaps a row wide
+# enough for a buf_8, and 18 of that macro's inputs were still over the ratio, at up to 21,282 on met4
+# (runs/twenty-first-pass.rst). The diodes on the pin's own net within antenna_clear_reach of the pin are taken out
+# before the buffer's place is sought. They stay on the long wire, which the buffer's input then ends: its ratio
+# against 0.7425 um2 of gate is under a twelfth of the ratio against 0.06 um2, and the driver's diffusion alone gives
+# its met4 a limit of at least 2,609, where each diode adds 174. The antenna round after the route adds diodes where
+# the wire still needs them.
 set antenna_clear_reach 20.0
 proc clear_own_diodes {iterm} {
     global spans

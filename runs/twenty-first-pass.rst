@@ -1,0 +1,66 @@
+Twenty-first pass
+=================
+
+The layout of HEAD's RTL (that of 2c0683f) with pin bands in the edge
+strips and antenna buffers at the SRAM inputs from the global-route stage
+on. ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` ran from a clean
+clone, first of 4c91882 at 11:30 UTC. The clone was moved on twice, and
+``make signoff`` run again each time from the first stage whose inputs had
+changed:
+
+- 4c91882: the placement stage stopped at its legalizer's check.
+- c3fc0b2, from the floorplan stage: placed and routed globally; the run
+  was stopped in detailed route.
+- 78c37cc, from the global-route stage: the run below.
+
+Synthesis ran once, at 4c91882 (62,456 cells, as in the twentieth pass).
+
+Pin bands
+---------
+
+An edge strip is the wiring strip between a macro face and the core edge,
+kept without rows so that no cell stands behind a macro. Each strip now
+keeps a band of rows along the macro's face: two rows (5.44 um) in front
+of a top or bottom face and 15 um beside a turned macro's outer face. A
+hard placement blockage covers each band until the global-route stage, so
+that placement and the timing repairs leave it empty; the stage removes it
+before its antenna repair.
+
+At 4c91882 the blockage covered the band whole, and the placement stage
+stopped: the legalizer's check found 814 taps off the rows (DPL-0004),
+since a tap under a blockage does not count as standing on a row. At
+c3fc0b2 the band's blockages stand between its taps, one row each (1,328
+blockages in ten bands), and placement passed. Setup at placement was
++1.61 ns (twentieth pass +1.08 ns), hold before the tree -0.36 ns.
+
+First global route (c3fc0b2)
+----------------------------
+
+Global route ended without overflow. Its antenna repair (three passes,
+3,642, 895 and 610 diodes, 168 jumpers) left 32 nets over the ratio
+(twentieth pass 36), 31 of them at SRAM inputs, at side-area ratios of
+8,031 to 21,287 on met3 and met4: 18 on avg_mem[5], 7 on avg_mem[6], 3 on
+avg_mem[7], 1 on avg_mem[3] and 2 on ct_mem[1]. 1,199 diodes stood in the
+south strips, 278 in the north strips and 152 in the side bands.
+
+The two pin-band rows under avg_mem[5] held 392 diodes and 70 taps, 40%
+of their length, with 13 gaps a row wide enough for a buf_8. A scratch
+session ran the ECO stage's antenna buffers on that database, with each
+pin's own diodes within 20 um taken out first: 8 of avg_mem[5]'s 18 inputs
+found no free place within 120 um, and 5 more went 77 to 116 um from
+their pins. The diodes, which cannot pass these pins, had taken the
+buffers' places. The run was stopped in detailed route.
+
+Global route (78c37cc)
+----------------------
+
+The stage now buffers every SRAM input that check_antennas finds over the
+ratio on the global route before the diode repair. Before the repair,
+check_antennas found 599 nets over the ratio, 81 of them at SRAM inputs,
+and all 81 got a buf_8 (26 on avg_mem[5], 14 each on avg_mem[6] and
+avg_mem[7], 8 on avg_mem[3], 6 on avg_mem[1], 3 each on avg_mem[4],
+ct_mem[0] and ct_mem[1], 2 each on avg_mem[0] and avg_mem[2]). The repair
+then added 2,808, 685 and 139 diodes (3,632 in all, against 5,147 at
+c3fc0b2) and 183 jumpers, and left one net over the ratio: ct_mem[0]'s
+din0[28], at 13,524 on met4 against 7,668. Slack on the global route's
+estimate: setup +0.92 ns, hold +0.06 ns.
