@@ -391,45 +391,6 @@ proc insert_port_buffer {spans net master index} {
 }
 
 set snapshot [routed_snapshot]
-
-# DIODES AT INPUTS OVER THE ANTENNA RATIO
-# The antenna repair puts its diodes beside the breaking pin, so a pin whose diodes could not pass it has them on the
-# sites where its buffer belongs. After the twenty-first pass's first global route, before that stage buffered the
-# SRAM inputs, 392 diodes and 70 taps filled 40% of the two pin-band rows under avg_mem[5], with 13 gaps a row wide
-# enough for a buf_8, and 18 of that macro's inputs were still over the ratio, at up to 21,282 on met4
-# (runs/twenty-first-pass.rst). The diodes on the pin's own net within antenna_clear_reach of the pin are taken out
-# before the buffer's place is sought. They stay on the long wire, which the buffer's input then ends: its ratio
-# against 0.7425 um2 of gate is under a twelfth of the ratio against 0.06 um2, and the driver's diffusion alone gives
-# its met4 a limit of at least 2,609, where each diode adds 174. The antenna round after the route adds diodes where
-# the wire still needs them. They are taken out after the snapshot, so that their nets lose their wires, and before
-# the incremental global route starts: taken out inside it, they left a stale instance in the global router, and its
-# antenna repair after the first round's route crashed in setDiodeLoc (twenty-first pass). Pins that the slow-pin
-# buffers take later lose their diodes too.
-set antenna_clear_reach 20.0
-proc clear_own_diodes {iterm} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set cleared 0
-    foreach other [[$iterm getNet] getITerms] {
-        set inst [$other getInst]
-        if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} continue
-        set dbox [$inst getBBox]
-        set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
-        set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
-        if {abs($dx - $px) + abs($dy - $py) > $::antenna_clear_reach * $dbu} continue
-        odb::dbInst_destroy $inst
-        incr cleared
-    }
-    return $cleared
-}
-set own_diodes {}
-foreach iterm $antenna_pins {
-    dict set own_diodes $iterm [clear_own_diodes $iterm]
-}
-
 global_route -start_incremental -allow_congestion
 set spans [row_spans]
 set segments [row_segments]
@@ -887,6 +848,11 @@ puts $report [format "%d pins over %.2f ns, %d buffered, %d left" [llength $slow
 close $report
 
 # BUFFERS AT INPUTS OVER THE ANTENNA RATIO
+# No diode is taken out to make room for a buffer. In the twenty-first pass a round that took out the diodes on each
+# such pin's own net, after its check_antennas, crashed in the antenna repair after its route (setDiodeLoc, a stale
+# instance), both when the diodes went inside the incremental global route and before it. With the global-route
+# stage's SRAM buffers, a scratch session on that pass's routed database found the nearest free place to each of its
+# 39 inputs over the ratio within 27 um of the pin, with no diode taken out (runs/twenty-first-pass.rst).
 # An SRAM pin that the slow-pin buffers above have already put on a short net of its own is left to the antenna round.
 set report [open $reports/antenna_pins.rpt w]
 set antenna_left 0
@@ -897,20 +863,18 @@ foreach iterm $antenna_pins {
         puts $report [format "%-60s already buffered for slew" $name]
         continue
     }
-    set cleared [dict get $own_diodes $iterm]
     set buffer [insert_pin_buffer $spans $iterm [[ord::get_db] findMaster $antenna_buffer] eco${round}_antenna \
         [incr antenna_buffers]]
     if {$buffer eq ""} {
         incr antenna_left
-        puts $report [format "%-60s left: no free site within %.0f um, %d own diodes taken out" $name \
-            $macro_buffer_reach $cleared]
+        puts $report [format "%-60s left: no free site within %.0f um" $name $macro_buffer_reach]
         continue
     }
     set box [$buffer getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $buffer]
     lappend buffered $buffer
-    puts $report [format "%-60s buffered at %.1f %.1f, %d own diodes taken out" $name \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $cleared]
+    puts $report [format "%-60s buffered at %.1f %.1f" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}]]
 }
 puts $report [format "%d inputs over the antenna ratio, %d left" [llength $antenna_pins] $antenna_left]
 close $report
