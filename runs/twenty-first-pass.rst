@@ -11,7 +11,12 @@ changed:
 - 4c91882: the placement stage stopped at its legalizer's check.
 - c3fc0b2, from the floorplan stage: placed and routed globally; the run
   was stopped in detailed route.
-- 78c37cc, from the global-route stage: the run below.
+- 78c37cc, from the global-route stage: detailed route, and the ECO
+  stage's first round up to its antenna repair, which crashed.
+- 11e8e25, from the ECO stage: the same crash.
+- 34d9d8b, from the ECO stage: the run below. The clone kept 78c37cc's
+  flow/groute.tcl, whose comment HEAD corrects, so that the global-route
+  stage did not run again; every other flow file is 34d9d8b's.
 
 Synthesis ran once, at 4c91882 (62,456 cells, as in the twentieth pass).
 
@@ -64,3 +69,37 @@ then added 2,808, 685 and 139 diodes (3,632 in all, against 5,147 at
 c3fc0b2) and 183 jumpers, and left one net over the ratio: ct_mem[0]'s
 din0[28], at 13,524 on met4 against 7,668. Slack on the global route's
 estimate: setup +0.92 ns, hold +0.06 ns.
+
+Detailed route (78c37cc)
+------------------------
+
+The first route ended at 2 violations (36,306 after iteration 0). They
+are the din0[24] shorts onto the unconnected dout0[9] of both turned
+corner-turn macros, met since the eleventh pass, which the final stage's
+jog repair removes. check_antennas then found 103 nets over the ratio (109
+pins: 74 at SRAM inputs, 60 of them on met4, and 35 at cell inputs; none
+on a net that the global-route stage had buffered), and the antenna round
+added 984 diodes on 192 nets. Its route restarted from 5,866 violations
+and ended at the same 2 shorts (4 markers), and 39 nets were left over the
+ratio (40 pins: 36 at SRAM inputs, 12 of them on ct_mem[0], 4 at cell
+inputs). The stage took about 50 minutes, against about 110 in the
+twentieth pass.
+
+ECO stage: taking out a pin's own diodes
+----------------------------------------
+
+At 78c37cc the ECO stage took out the diodes on each breaking pin's own
+net within 20 um of the pin before it sought the buffer's place. Its first
+round found the 39 nets over the ratio, buffered 33 of the 40 inputs (6
+had just got slew buffers, none was left) and took out 11 diodes at most
+pins. The round's route ended at 2 violations, and its antenna repair then
+crashed in setDiodeLoc (a stale instance). At 11e8e25 the diodes were
+taken out before the incremental global route started instead, and the
+repair crashed in the same place. Both runs took the diodes out after the
+session's check_antennas; why that leaves a stale instance was not
+studied.
+
+A scratch session on the routed database of detailed route sought the
+nearest free place for a buf_8 at each of the 40 inputs without taking
+any diode out: every one lay within 27 um of its pin (26.2 um at most,
+avg_mem[5]'s din0[7]). 34d9d8b takes no diode out.
