@@ -90,7 +90,7 @@ ECO stage: taking out a pin's own diodes
 
 At 78c37cc the ECO stage took out the diodes on each breaking pin's own
 net within 20 um of the pin before it sought the buffer's place. Its first
-round found the 39 nets over the ratio, buffered 33 of the 40 inputs (6
+round found the 39 nets over the ratio, buffered 33 of the 39 inputs that it takes (6
 had just got slew buffers, none was left) and took out 11 diodes at most
 pins. The round's route ended at 2 violations, and its antenna repair then
 crashed in setDiodeLoc (a stale instance). At 11e8e25 the diodes were
@@ -100,6 +100,6 @@ session's check_antennas; why that leaves a stale instance was not
 studied.
 
 A scratch session on the routed database of detailed route sought the
-nearest free place for a buf_8 at each of the 40 inputs without taking
+nearest free place for a buf_8 at each of those 39 inputs without taking
 any diode out: every one lay within 27 um of its pin (26.2 um at most,
 avg_mem[5]'s din0[7]). 34d9d8b takes no diode out.
