@@ -103,3 +103,75 @@ A scratch session on the routed database of detailed route sought the
 nearest free place for a buf_8 at each of those 39 inputs without taking
 any diode out: every one lay within 27 um of its pin (26.2 um at most,
 avg_mem[5]'s din0[7]). 34d9d8b takes no diode out.
+
+ECO stage (34d9d8b)
+-------------------
+
+The routed extraction gave setup +1.016 ns, hold +0.040 ns and 143 slew
+misses. The first round sized 17 drivers and added 83 buffers: slew
+buffers, 38 buffers at the SRAM address and mask pins over 0.45 ns (none
+left), and a buf_8 at 33 of the 39 inputs over the antenna ratio, the
+other 6 having just got slew buffers (none left). It added 114 clock pads
+in front of early leaves and trees. Its route restarted from 2,520
+violations and ended at the 2 shorts; check_antennas then found 15 nets
+over the ratio, the antenna round added 91 diodes on 37 nets, and its
+route ended at the 2 shorts with no net over the ratio. The global
+router's incremental congestion report of this round, which the flow asks
+for as 5_eco/round_1/congestion.rpt, was written under a garbled name in
+the clone's top folder; it lists one routing cell, on eco1_clock_net_74
+(capacity 0, usage 1).
+
+The round's extraction gave setup +1.141 ns, hold +0.064 ns and 2 slew
+misses. The second round buffered the 4 SRAM pins over 0.45 ns and found
+no net over the antenna ratio; its route ended at the 2 shorts, with none
+over the ratio.
+
+Hold stage, final stage and views
+---------------------------------
+
+The shift-mode session added 4 hold buffers, its route ended at the 2
+shorts, and check_antennas found no net over the ratio. The func-mode
+session changed nothing (hold +0.084 ns on its extraction). The final
+stage's jog repair removed the 2 shorts. The final database has 4,707
+diodes and 114 antenna buffers (81 from the global-route stage, 33 from
+the ECO stage). A check_antennas session on 6_final.odb, whose masters come
+from the run-time LEFs, found no net over the ratio. In it, 3 of the 239
+signal ports have a diode on their net (adc_data[60], cfg_araddr[8] and
+clk_cfg).
+
+Sign-off
+--------
+
+``signoff run`` (started 14:28 UTC, 22 minutes): SIGNOFF OPEN, 27 checks
+passed, only the outline goal open (3,922,512 um2 against 3,190,000, listed
+in signoff/pending). Antenna: 0 nets break a rule. Routing: 0 violations,
+0 opens, 0 shorts. DRC (kit deck): 0. LVS: clean. Setup +1.141 ns
+(func, ss), hold +0.050 ns (shift, ff), removal +0.086 ns (shift, ff).
+Clock slew 109.2 ps. IR drop 0.56% (10.1 mV). Power 183.0 mW at tt on the
+workload. Cell area 695,480 um2 (eighteenth pass 689,918). Mutants 28 of
+30 and 19 of 20; coverage 99.5% of lines and 98.6% of branches.
+
+The project's own scripts after it:
+
+- scan shift: 8 of 8 chains
+- four-state reset: 2,640 passed, 0 failed
+- gating on the RTL and on the final netlist: 17 passed each
+- clock report, func: clk_core insertion 3.405 ns at ss (avg_mem[6]'s
+  clk1), 1.304 ns at ff; skews clk_core 0.367, clk_cfg 0.228, clk_host
+  0.058 ns at ss; gate-output spread 0.201 ns; gated share 97.6%; 11 passed
+- clock report, shift: scan_clk skew 0.455 ns at ss; 2 passed
+- SRAM pin slew (tests/macro_slew): 0.420 ns worst in both modes, at
+  avg_mem[6]'s addr0[5], none of 204 pins over 0.5 ns
+- utilization: 28.0% against 48%, FAIL (listed in signoff/pending), so
+  ``make signoff`` ends with an error, as in every pass
+
+What is left
+------------
+
+- The GDS was not measured with the macros' inner wiring: the project has
+  no such check. The 0.06 um2 gate area at each SRAM input stands for that
+  wiring in check_antennas.
+- Why taking diodes out in an ECO session crashed the antenna repair was
+  not studied; the flow no longer does it.
+- The antenna buffers add a buf_8 in front of 114 inputs. Setup stayed
+  at +1.141 ns; their delay was not read path by path.
