@@ -108,10 +108,10 @@ ECO stage (34d9d8b)
 -------------------
 
 The routed extraction gave setup +1.016 ns, hold +0.040 ns and 143 slew
-misses. The first round sized 17 drivers and added 83 buffers: slew
-buffers, 38 buffers at the SRAM address and mask pins over 0.45 ns (none
+misses. The first round sized 17 drivers and added 83 buffers, among them
+11 on slow nets, 38 at the SRAM address and mask pins over 0.45 ns (none
 left), and a buf_8 at 33 of the 39 inputs over the antenna ratio, the
-other 6 having just got slew buffers (none left). It added 114 clock pads
+other 6 having just got pin buffers for slew (none left). It added 114 clock pads
 in front of early leaves and trees. Its route restarted from 2,520
 violations and ended at the 2 shorts; check_antennas then found 15 nets
 over the ratio, the antenna round added 91 diodes on 37 nets, and its
