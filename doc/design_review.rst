@@ -142,11 +142,13 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - Every averaging macro gets logic and clock on both faces.
      - global-route overflow (runs/routability-trial.rst): every face that
        looks at the core edge has a 35 um strip that carries wires only, so
-       no logic stands behind a macro. Global route has no overflow in
-       band 6. Sign-off's routing check, the kit's deck and LVS are clean in
-       the eighteenth pass (runs/eighteenth-pass.rst), after the final stage
-       moves two jogs at the turned macros' din0[24]; the router alone ends
-       at 2 violations there (open, listed as routability)
+       no logic stands behind a macro; a band of two rows along the face
+       holds only that face's antenna diodes and buffers. Global route has
+       no overflow in band 6. Sign-off's routing check, the kit's deck and
+       LVS are clean in the twenty-first pass (runs/twenty-first-pass.rst),
+       after the final stage moves two jogs at the turned macros' din0[24];
+       the router alone ends at 2 violations there (open, listed as
+       routability)
    * - DR-15
      - serious
      - 17,000 back-end cells beside the corner-turn macros start at 80%
@@ -162,10 +164,11 @@ has not yet passed is listed as open in the README and in signoff/pending.
      - A clock hub near the die centre holds the mux and the five gates,
        about 1 mm from the pin.
      - clock report on the routed database in functional mode, with the
-       insertion split by stage against the budget: 3.498 ns at ss with
-       OCV on the eighteenth pass, at ct_mem[1]'s clk0 (met). Every stage
-       but the root mux is over its own budget, and the spare takes it up
-       (runs/eighteenth-pass.rst)
+       insertion split by stage against the budget: 3.405 ns at ss with
+       OCV on the twenty-first pass, at avg_mem[6]'s clk1 (met; eighteenth
+       pass 3.498 ns). Every stage but the root mux and u_gate_avg's gate is
+       over its own budget, and the spare takes it up
+       (runs/twenty-first-pass.rst)
    * - DR-17
      - serious
      - In shift scan_clk clocks every flop through all three trees, so its
@@ -173,10 +176,10 @@ has not yet passed is listed as open in the README and in signoff/pending.
        put flops 0.8 to 1.6 ns late.
      - The three muxes stand together in the hub on matched scan_clk routes.
        Every tree is held to 0.5 ns of skew around clk_core's mean.
-     - clock report in shift mode: scan_clk skew 0.452 ns at ss on the
-       eighteenth pass (met), after the ECO stage padded the clk_host tree
-       whole and the early clk_core leaves with their neighbours on the
-       shift arrivals of the routed extraction (runs/eighteenth-pass.rst)
+     - clock report in shift mode: scan_clk skew 0.455 ns at ss on the
+       twenty-first pass (met; eighteenth pass 0.452 ns), after the ECO
+       stage padded the early leaves and trees on the shift arrivals of the
+       routed extraction (runs/twenty-first-pass.rst)
    * - DR-18
      - minor
      - Short clk_cfg to clk_core paths need about 0.39 ns of hold against

@@ -12,8 +12,9 @@ described in Limpet-CSP interface.
 
 The clock insertion table below comes from the eighteenth pass (eb2cc72)
 and its hand-off views, made with ``make views`` from that build's final
-database. The pin positions, the clock pin loads, the models' clock tree
-paths, the IR drop and the diode count come from the eleventh pass
+database. The port diode count comes from the twenty-first pass (HEAD's
+flow, Runs, twenty-first pass). The pin positions, the clock pin loads,
+the models' clock tree paths and the IR drop come from the eleventh pass
 (036b504, the release build) and its views. The other positions
 and delays come from the third pass (8276a9d) and were not refreshed. A
 later build moves them, and its own views replace these figures.
@@ -507,15 +508,19 @@ area as the abstract's supply pins. The block asks for no halo. Its rows stop
 edges.
 
 The abstract carries no antenna figures. Its inputs drive gates inside the
-block, and only 2 of the 238 signal pins (clk_cfg and clk_host) have a diode on their net inside
-the block, so a chip net that ends on a block input can break the antenna
-rule in the GDS while the chip's antenna check passes. The chip's antenna
-repair must treat every block input as a gate.
+block, and only 3 of the 239 signal pins (adc_data[60], cfg_araddr[8] and
+clk_cfg) have a diode on their net inside the block, so a chip net that
+ends on a block input can break the antenna rule in the GDS while the
+chip's antenna check passes. The chip's antenna repair must treat every
+block input as a gate.
 
 Inside the block, the eighteenth pass's GDS breaks the antenna rule on nine
 nets that check_antennas passed, counted on the drawn metal and gates
-(Runs, nineteenth pass). Its GDS is not fit to hand off until a
-later pass closes them.
+(Runs, nineteenth pass), and is not fit to hand off. In the twenty-first
+pass's layout check_antennas finds no net over the ratio with a gate area
+of 0.06 um2 at every SRAM input, standing for the macros' inner wiring,
+and the diode counted by its diffusion alone; that GDS was not measured
+with the macros' inner wiring itself.
 
 Views
 -----

@@ -572,7 +572,11 @@ one piece with no macro inside it.
 - A macro face that looks at the core edge has a 35 um strip in front of it
   that carries wires only: the floorplan cuts its rows away. Placed there,
   the configuration block and the port logic sent their nets across the
-  macros to the logic in the middle.
+  macros to the logic in the middle. A pin band stays along the face, two
+  rows deep (15 um wide beside a turned macro), under a placement blockage
+  until global route, and holds only the antenna diodes and buffers of that
+  face's inputs: an SRAM input counts 0.06 um2 of gate, and its wire runs
+  over the macro on met4.
 - The upright macros' top edge stands 0.6 um above a 6.9 um routing-cell
   line, and the met5 straps' phase (15.67 um) puts the turned macros' top
   edge there as well, so that the routing cell holding a macro's north pins lies outside

@@ -504,7 +504,9 @@ and wmask0 pin of the ten macros against 0.5 ns, the bound of the
 integration notes. A missing database or SPEF, or no such pin, fails the
 run, and with SLEW_LIMIT=0.3 it failed on the seventeenth pass's layout. On
 the eighteenth pass's layout it passed in both modes: 0.449 ns worst, at
-ct_mem[0]'s addr1[7].
+ct_mem[0]'s addr1[7]. It failed on the nineteenth pass's (0.501 ns at
+ct_mem[0]'s addr0[0]) and passed on the twenty-first pass's in both modes:
+0.420 ns worst, at avg_mem[6]'s addr0[5].
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~

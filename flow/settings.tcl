@@ -46,7 +46,7 @@ if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne ""} {
 }
 set aspect_ratio 1.4
 set arrangement [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : "band"}]
-set face_channel 35.0     ;# wiring strip, without rows, in front of a macro face that looks at the core edge
+set face_channel 35.0     ;# wiring strip in front of a macro face that looks at the core edge, rows only in its pin band
 set edge_reach 60.0       ;# a macro nearer the core edge than this has its strip's rows cut away
 set row_min_width 14.0    ;# shortest row piece kept, the tap pitch
 set pin_rows 2            ;# rows kept along a macro face in an edge strip, for antenna diodes and pin buffers

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow; bands 5 and 6 start from a copy of an earlier build's synthesized netlist of the
 frozen RTL. Figures at placement rest on the SRAMs' typical view with a 10% derate, so every slack involving a
 macro is an estimate. WNS and TNS are the worst clock's, and cell area is the design area less the macros. The
-records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst`, `twelfth-pass.rst`, `mutants-release-bench.rst`, `met3-tracks.rst`, `thirteenth-pass.rst`, `macro-chains-and-eco-trials.rst`, `fourteenth-pass.rst`, `fifteenth-pass.rst`, `sixteenth-pass.rst`, `seventeenth-pass.rst`, `eighteenth-pass.rst`, `nineteenth-pass.rst` and `twentieth-pass.rst`. One preview run
+records of the later rows are `routability-trial.rst`, `clock-tree.rst`, `first-pass.rst`, `second-pass.rst`, `third-pass.rst`, `antenna-round.rst`, `clock-insertion.rst`, `eco-stage.rst`, `outline-upright.rst`, `outline-island.rst`, `fourth-pass.rst`, `region-restart.rst`, `fifth-pass.rst`, `routing-hotspot.rst`, `sixth-pass.rst`, `seventh-pass.rst`, `tree-and-eco-trials.rst`, `eighth-pass.rst`, `tenth-pass.rst`, `rc-corners.rst`, `eco-rc-trial.rst`, `eleventh-pass.rst`, `mutants-second-bench.rst`, `memory-root-trial.rst`, `pin-access-trial.rst`, `tag-rebuild.rst`, `twelfth-pass.rst`, `mutants-release-bench.rst`, `met3-tracks.rst`, `thirteenth-pass.rst`, `macro-chains-and-eco-trials.rst`, `fourteenth-pass.rst`, `fifteenth-pass.rst`, `sixteenth-pass.rst`, `seventeenth-pass.rst`, `eighteenth-pass.rst`, `nineteenth-pass.rst`, `twentieth-pass.rst` and `twenty-first-pass.rst`. One preview run
 started detailed routing without finishing it, and the first pass routed with four iterations.
 
 .. list-table::
@@ -578,3 +578,11 @@ started detailed routing without finishing it, and the first pass routed with fo
      - 0
      - 18 (first route), 56 (antenna round), 12 (ECO round 1); 22 nets over the antenna ratio after ECO round 1
      - not reported
+   * - twenty-first pass: make signoff from a clean clone of c3fc0b2 from the floorplan stage (synthesis of 4c91882), of 78c37cc from global route and of 34d9d8b from the ECO stage, 14 threads (twenty-first-pass.rst)
+     - sign-off, every stage
+     - +1.141
+     - 0.00
+     - +0.050
+     - 0
+     - 2 (first route), 2 (antenna round), 2 and 2 (ECO rounds 1 and 2), 2 (hold stage), 0 after the final stage's jog repair (sign-off), 0 (kit deck); no net over the antenna ratio
+     - 695,480
