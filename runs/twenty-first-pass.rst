@@ -16,7 +16,9 @@ changed:
 - 11e8e25, from the ECO stage: the same crash.
 - 34d9d8b, from the ECO stage: the run below. The clone kept 78c37cc's
   flow/groute.tcl, whose comment HEAD corrects, so that the global-route
-  stage did not run again; every other flow file is 34d9d8b's.
+  stage did not run again; every other flow file is 34d9d8b's. Since
+  then only a comment in flow/settings.tcl and the documents have
+  changed.
 
 Synthesis ran once, at 4c91882 (62,456 cells, as in the twentieth pass).
 
